@@ -104,3 +104,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains stitched after global placement, so the synthesised netlist has neither"
+
+# the ECO'd routed lane, and the synthesised netlist that it was built from
+[files]
+synth = "build/flow/moorhen_lane/results/asap7/moorhen_lane/base/1_2_yosys.v"
+odb = "build/flow/moorhen_lane/results/asap7/moorhen_lane/eco/6_final.odb"
+gds = "build/flow/moorhen_lane/results/asap7/moorhen_lane/eco/6_final.gds"

@@ -16,7 +16,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
 # parasitics of the stage
-set spef $::env(RESULTS_DIR)/[string map {.odb .spef} [file tail $stage.odb]]
+set spef $::env(RESULTS_DIR)/$stage.spef
 if { [file exists $spef] } {
   read_spef $spef
 } elseif { [grt::have_routes] } {
@@ -25,7 +25,6 @@ if { [file exists $spef] } {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
-report_worst_slack -max
 
 # Sinks of one tree, found from the net behind its test mux through buffers and gates. A
 # gate is followed through its output, a register or latch ends the walk.
@@ -65,6 +64,9 @@ proc latency { pin } {
   }
   return [expr { ($late + $early) / 2 }]
 }
+
+# The arrival properties crash on a timing graph that no report has built yet.
+report_worst_slack -max -digits 1
 
 # Latencies count from the clock edge at the lane's port, the delay of the SDC's driving
 # cell included.

@@ -29,10 +29,9 @@ while { [llength $nets] } {
 
 # clocking cells
 # The placer leaves the switch at the clock pins and the core test mux among its data
-# loads, half the lane apart, which cost about 60 ps at the slow corner before the first
-# tree buffer. The two branch gates, their OR and the core test mux are moved side by side
-# to the mean position of the core registers. The long wire from the pins is then driven
-# by the top's trunk buffer, and the kit cells drive only short ones.
+# loads, half the lane apart, and the OR and the mux then drive that wire with slow edges.
+# The two branch gates, their OR and the core test mux are moved side by side to the mean
+# position of the core registers, and the long wire is driven by a buffer at each pin.
 set x_sum 0.0
 set y_sum 0.0
 foreach inst $registers {
@@ -54,9 +53,9 @@ foreach name {u_switch/u_gate_a/u_icg u_switch/u_gate_b/u_icg u_switch/u_or u_mu
 }
 
 # clock ports and supplies of the switch
-# Every clock port gets a buffer at its pin, which drives the long wire to the clocking
-# cells. The switch cells are dont_touch, which stops both that buffer and global_connect
-# at their pins, so dont_touch is lifted for this step and set again.
+# The switch cells are dont_touch, which stops both the port buffers and global_connect at
+# their pins (their supply pins were still open after the floorplan), so dont_touch is
+# lifted for this step and set again.
 set protected {}
 foreach inst [$block getInsts] {
   if { [$inst isDoNotTouch] } {

@@ -53,8 +53,7 @@ foreach inst [$block getInsts] {
 }
 
 # hold repair
-# Fillers leave room for the new buffers. The routes of the untouched nets stay, and only
-# the nets on new or resized cells are routed again.
+# Fillers leave room for the new buffers.
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(LANE_ECO_HOLD_MARGIN) -verbose
@@ -78,23 +77,20 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $touched] cells added or resized"
 
-set nets {}
-foreach inst $touched {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
-      dict set nets [$net getName] $net
-    }
+# routing
+# Routing only the touched nets stopped on pins far from the new cells whose access points
+# the old wires of other nets covered (DRT-1231, on scan enable pins in three attempts).
+# Every signal wire is removed instead, and the lane is routed again on its global routes.
+global_route -end_incremental
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} || [$net isSpecial] } {
+    continue
   }
-}
-dict for {name net} $nets {
   set wire [$net getWire]
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $nets] nets routed again"
-global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 
 # fill and supplies
