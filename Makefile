@@ -13,17 +13,31 @@ TOP_CONFIG = DESIGN_CONFIG=$(ROOT)/flow/moorhen_hdr/config.mk
 LANE_WORK = $(ROOT)/build/flow/moorhen_lane
 TOP_WORK = $(ROOT)/build/flow/moorhen_hdr
 LANE_RESULTS = $(LANE_WORK)/results/asap7/moorhen_lane/base
+LANE_FINAL = $(LANE_WORK)/results/asap7/moorhen_lane/eco
 TOP_RESULTS = $(TOP_WORK)/results/asap7/moorhen_hdr/base
+# trial synthesis of the top on the placed lane's views, for CI
+TOP_TRIAL_WORK = $(ROOT)/build/flow/moorhen_hdr_trial
+TOP_TRIAL_RESULTS = $(TOP_TRIAL_WORK)/results/asap7/moorhen_hdr/base
+TOP_TRIAL = WORK_HOME=$(TOP_TRIAL_WORK) LANE_RESULTS=$(LANE_RESULTS)
 
-FLOW_INPUTS = flow/scripts/* constraints/*/*.sdc
+# Inputs of each level's flow: its configuration, the hook and stage scripts that it runs, and
+# the flow's constraints. Report scripts and the sign-off modes' SDCs leave the results alone.
+SHARED_HOOKS = flow/scripts/netlist_prepare.tcl flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl
+LANE_INPUTS = $(SHARED_HOOKS) flow/scripts/lane_pins.tcl flow/scripts/lane_pdn.tcl flow/scripts/lane_cts_*.tcl \
+  flow/scripts/lane_eco.tcl flow/scripts/lane_views*.tcl constraints/moorhen_lane/flow.sdc constraints/moorhen_lane/views.sdc \
+  constraints/moorhen_lane/SHIFT.sdc
+TOP_INPUTS = $(SHARED_HOOKS) flow/scripts/hdr_geometry.py flow/scripts/hdr_macros.tcl flow/scripts/hdr_pins.tcl \
+  flow/scripts/hdr_pdn.tcl flow/scripts/hdr_cts_*.tcl flow/scripts/hdr_route_final.tcl constraints/moorhen_hdr/flow.sdc
 lane_stamp = python3 scripts/flow_stamp.py $(1) --work $(LANE_WORK) --design designs/moorhen_lane.json \
-  --synth flow/moorhen_lane/config.mk --backend flow/moorhen_lane/*.mk $(FLOW_INPUTS)
-top_stamp = python3 scripts/flow_stamp.py $(1) --work $(TOP_WORK) --design design.json \
-  --synth flow/moorhen_hdr/config.mk --backend flow/moorhen_hdr/*.mk $(FLOW_INPUTS)
+  --synth flow/moorhen_lane/config.mk --backend flow/moorhen_lane/*.mk $(LANE_INPUTS)
+# The top's synthesis also rests on the lane views that it reads (folder $(3)).
+top_stamp = python3 scripts/flow_stamp.py $(1) --work $(2) --design design.json \
+  --synth flow/moorhen_hdr/config.mk $(3)/moorhen_lane.lef $(3)/moorhen_lane_*.lib \
+  --backend flow/moorhen_hdr/*.mk $(TOP_INPUTS)
 
 SIGNOFF_OUT = build/signoff-runs
 
-.PHONY: help ci generated bench mutants lane-place lane-route lane-views top-synth top-place top-route \
+.PHONY: help ci generated bench mutants lane-place lane-route lane-views top-trial-synth top-synth top-place top-route \
   early floorplan-check signoff signoff-lane signoff-top handoff sim-four-state sim-switch sim-scan \
   check-skew check-targets check-flat clean
 
@@ -51,35 +65,66 @@ lane-place:
 	$(ORFS) $(LANE_CONFIG) $(LANE_RESULTS)/3_place.odb
 	$(call lane_stamp,record)
 
+# Views of the placed lane, for the top's trial synthesis in CI.
 lane-views: lane-place
 	for corner in slow typical fast; do \
 	  $(ORFS) $(LANE_CONFIG) run RUN_SCRIPT=$(ROOT)/flow/scripts/lane_views.tcl VIEW_CORNER=$$corner \
 	    RUN_LOG_NAME_STEM=views_$$corner; \
 	done
 
+# Routed lane: the flow to its final stage, the hold ECO of the SHIFT mode as the variant eco
+# (lane_eco.tcl, then the flow's final report and GDS), the views of the ECO'd lane, one
+# corner a session, and its clock report in FULL, from which the top's tree takes the lane's
+# insertion delay.
 lane-route: lane-place
 	$(ORFS) $(LANE_CONFIG) finish
 	$(call lane_stamp,record)
+	if [ ! -f $(LANE_FINAL)/6_final.gds ]; then \
+	  $(ORFS) $(LANE_CONFIG) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/scripts/lane_eco.tcl \
+	    RUN_LOG_NAME_STEM=6_eco; \
+	  $(ORFS) $(LANE_CONFIG) FLOW_VARIANT=eco do-6_report do-gds; \
+	fi
+	for corner in slow typical fast; do \
+	  if [ ! -f $(LANE_FINAL)/moorhen_lane_$$corner.lib ]; then \
+	    $(ORFS) $(LANE_CONFIG) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/scripts/lane_views_final.tcl \
+	      VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=views_$$corner; \
+	  fi; \
+	done
+	for corner in slow fast; do \
+	  log=$(LANE_WORK)/logs/asap7/moorhen_lane/eco/clock_6_final_FULL_$$corner.log; \
+	  if [ ! -f $$log ] || [ $(LANE_FINAL)/6_final.odb -nt $$log ] || [ flow/scripts/lane_clock_report.tcl -nt $$log ]; then \
+	    $(ORFS) $(LANE_CONFIG) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/scripts/lane_clock_report.tcl \
+	      CLOCK_STAGE=6_final CLOCK_CORNER=$$corner CLOCK_MODE=FULL RUN_LOG_NAME_STEM=clock_6_final_FULL_$$corner; \
+	  fi; \
+	done
 
 # top
-top-synth: lane-views
-	$(call top_stamp,check)
-	$(ORFS) $(TOP_CONFIG) $(TOP_RESULTS)/1_synth.odb
-	$(call top_stamp,record)
+# Trial synthesis on the placed lane's views, which CI can reach.
+top-trial-synth: lane-views
+	$(call top_stamp,check,$(TOP_TRIAL_WORK),$(LANE_RESULTS))
+	$(ORFS) $(TOP_CONFIG) $(TOP_TRIAL) $(TOP_TRIAL_RESULTS)/1_synth.odb
+	$(call top_stamp,record,$(TOP_TRIAL_WORK),$(LANE_RESULTS))
 
-top-place: lane-views
-	$(call top_stamp,check)
+# The top proper, on the routed lane's views.
+top-synth: lane-route
+	$(call top_stamp,check,$(TOP_WORK),$(LANE_FINAL))
+	$(ORFS) $(TOP_CONFIG) $(TOP_RESULTS)/1_synth.odb
+	$(call top_stamp,record,$(TOP_WORK),$(LANE_FINAL))
+
+top-place: top-synth
+	$(call top_stamp,check,$(TOP_WORK),$(LANE_FINAL))
 	$(ORFS) $(TOP_CONFIG) $(TOP_RESULTS)/3_place.odb
-	$(call top_stamp,record)
+	$(call top_stamp,record,$(TOP_WORK),$(LANE_FINAL))
 
 top-route: top-place
 	$(ORFS) $(TOP_CONFIG) finish
-	$(call top_stamp,record)
+	$(call top_stamp,record,$(TOP_WORK),$(LANE_FINAL))
 
 # constraints and floorplan, before routing
-early: lane-place top-synth
+early: lane-place top-trial-synth
 	signoff run signoff/moorhen_lane.toml --early $(LANE_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/lane_early
-	signoff run signoff/moorhen_hdr.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/hdr_early
+	signoff run signoff/moorhen_hdr.toml -D lane_views=$(LANE_RESULTS) --early $(TOP_TRIAL_RESULTS)/1_2_yosys.v \
+	  --out $(SIGNOFF_OUT)/hdr_early
 
 floorplan-check: lane-place
 	openroad -python -no_splash -exit scripts/check_floorplan.py moorhen_lane

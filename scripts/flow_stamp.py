@@ -13,9 +13,11 @@ import json
 import os
 import sys
 
+# Results of each part by the start of their names: the stages' own, the views written from
+# the placed or routed database, the chain order and the reports of the hook scripts.
 STAGE_PREFIXES = {
     "synth": ("1_",),
-    "backend": ("2_", "3_", "4_", "5_", "6_"),
+    "backend": ("2_", "3_", "4_", "5_", "6_", "moorhen_", "scan_chains", "clock_", "mode_", "views_"),
 }
 
 

@@ -1,10 +1,15 @@
 include = "signoff/moorhen_hdr.limits.toml"
 design = "design.json"
 
+# The lane's views: those of the routed and ECO'd lane by default, those of the placed lane
+# for the trial netlist in CI (-D lane_views=...).
+[vars]
+lane_views = "build/flow/moorhen_lane/results/asap7/moorhen_lane/eco"
+
 [[macro]]
 name = "moorhen_lane"
-lef = "build/flow/moorhen_lane/results/asap7/moorhen_lane/base/moorhen_lane.lef"
-lib = { slow = "build/flow/moorhen_lane/results/asap7/moorhen_lane/base/moorhen_lane_slow.lib", typical = "build/flow/moorhen_lane/results/asap7/moorhen_lane/base/moorhen_lane_typical.lib", fast = "build/flow/moorhen_lane/results/asap7/moorhen_lane/base/moorhen_lane_fast.lib" }
+lef = "$lane_views/moorhen_lane.lef"
+lib = { slow = "$lane_views/moorhen_lane_slow.lib", typical = "$lane_views/moorhen_lane_typical.lib", fast = "$lane_views/moorhen_lane_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -69,7 +74,7 @@ reason = "test_mode holds every synchronised reset inactive while shifting"
 scheme = "synchroniser"
 from = ["u_rate.rate_sel_q"]
 to = ["u_clocking.u_switch.u_sync_a.stage1_q", "u_clocking.u_switch.u_sync_b.stage1_q"]
-gated_by = ["u_clocking.u_switch.u_sync_a.stage2_q", "u_clocking.u_switch.u_sync_b.stage2_q"]
+gated_by = ["u_clocking.u_switch.u_sync_a.q", "u_clocking.u_switch.u_sync_b.q"]
 reason = "rate_sel, the selection of all five clock switches, one ring-clock register sampled by the request synchroniser of each branch"
 
 [[crossing]]
@@ -80,7 +85,7 @@ reason = "each lane samples rate_sel in the request synchronisers of its own swi
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clocking.u_switch.u_sync_a.stage2_q", "u_clocking.u_switch.u_sync_b.stage2_q", "u_clocking.u_reset_a.stage2_q", "u_clocking.u_reset_b.stage2_q"]
+from = ["u_clocking.u_switch.u_sync_a.q", "u_clocking.u_switch.u_sync_b.q", "u_clocking.u_reset_a.stage2_q", "u_clocking.u_reset_b.stage2_q"]
 gated_by = ["u_rate.rate_sel_q"]
 reason = "clock switch handshake, a branch is requested only while the enable of the other branch is low"
 
@@ -103,8 +108,8 @@ reason = "ring update and capture handshakes, each level held until the other si
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.ring_config_q"]
-to = ["u_ring.core_config_q"]
+from = ["u_ring.ring_config"]
+to = ["u_ring.core_config"]
 reason = "ring registers, copied by the core only after the update request has passed its synchroniser, or during a core reset"
 
 [[crossing]]
@@ -118,6 +123,13 @@ scheme = "other"
 from = ["u_lane*.mo_*", "u_lane*.hb_*", "u_table.lane_*"]
 modes = ["FULL", "REDUCED"]
 reason = "lane ports against the top core: every lane switch follows the top's rate_sel, and each rate mode closes the same branch in all five switches, so both sides run on one PLL"
+
+# lockup latches, added by the chain stitch
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between chain segments on different clock trees (scan_stitch.tcl), open while the launching clock is low, so that a shift across trees keeps its hold; scan_en = 0 leaves them out of every functional path"
 
 # scan, added at the floorplan and stitched after global placement
 

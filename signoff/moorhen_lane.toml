@@ -71,12 +71,12 @@ reason = "test_mode holds every synchronised reset inactive while shifting"
 [[crossing]]
 scheme = "synchroniser"
 from = ["rate_sel"]
-gated_by = ["u_clocking.u_switch.u_sync_a.stage2_q", "u_clocking.u_switch.u_sync_b.stage2_q"]
+gated_by = ["u_clocking.u_switch.u_sync_a.q", "u_clocking.u_switch.u_sync_b.q"]
 reason = "clock selection from the top, sampled by the request synchroniser of each branch of the clock switch"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clocking.u_switch.u_sync_a.stage2_q", "u_clocking.u_switch.u_sync_b.stage2_q", "u_clocking.u_reset_a.stage2_q", "u_clocking.u_reset_b.stage2_q"]
+from = ["u_clocking.u_switch.u_sync_a.q", "u_clocking.u_switch.u_sync_b.q", "u_clocking.u_reset_a.stage2_q", "u_clocking.u_reset_b.stage2_q"]
 gated_by = ["rate_sel"]
 reason = "clock switch handshake, a branch is requested only while the enable of the other branch is low"
 
@@ -87,8 +87,8 @@ reason = "ring update and capture handshakes, each level held until the other si
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.ring_config_q"]
-to = ["u_ring.core_config_q"]
+from = ["u_ring.ring_config"]
+to = ["u_ring.core_config"]
 reason = "ring registers, copied by the core only after the update request has passed its synchroniser, or during a core reset"
 
 [[crossing]]
@@ -96,6 +96,13 @@ scheme = "qualified"
 from = ["u_ring.hold_q"]
 to = ["u_ring.shift_q"]
 reason = "status hold register, loaded into the shift flops only after the capture acknowledge has passed its synchroniser"
+
+# lockup latches, added by the chain stitch
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between chain segments on different clock trees (scan_stitch.tcl), open while the launching clock is low, so that a shift across trees keeps its hold; scan_en = 0 leaves them out of every functional path"
 
 # scan, added at the floorplan and stitched after global placement
 

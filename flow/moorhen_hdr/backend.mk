@@ -12,15 +12,13 @@ export HDR_FLOW_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 
-# Mean insertion delay from a lane's clock pin to its registers, as measured on the lane's
-# built tree at the slow and fast corners.
-export HDR_LANE_CORE_LATENCY = 284
-export HDR_LANE_RING_LATENCY = 235
-export HDR_LANE_CORE_LATENCY_FAST = 164
-export HDR_LANE_RING_LATENCY_FAST = 144
+# The routed lane's clock report, from which the top's tree takes the lane's insertion delay.
+export HDR_LANE_CLOCK_LOGS = $(subst /results/,/logs/,$(LANE_RESULTS))
 
 # routing
 export PRE_FINAL_REPORT_TCL = $(MOORHEN_SCRIPTS)/hdr_route_final.tcl
 
-# The lane's GDS is merged once it is routed. Until then its cell is left empty as well.
-export GDS_ALLOW_EMPTY = fakeregfile.*|moorhen_lane
+# The routed lane's GDS is merged into the top's. The SRAM model has no layout, so its cell
+# stays empty.
+export ADDITIONAL_GDS = $(LANE_RESULTS)/6_final.gds
+export GDS_ALLOW_EMPTY = fakeregfile.*

@@ -7,13 +7,14 @@ export MOORHEN_SCRIPTS = $(MOORHEN_ROOT)/flow/scripts
 export WORK_HOME ?= $(MOORHEN_ROOT)/build/flow/moorhen_hdr
 
 # hardened lane, placed four times, and the bank SRAM
-export LANE_RESULTS ?= $(MOORHEN_ROOT)/build/flow/moorhen_lane/results/asap7/moorhen_lane/base
+# The lane enters through the views of its routed and ECO'd database (variant eco). The
+# trial synthesis in CI passes the views of the placed lane (variant base) instead.
+export LANE_RESULTS ?= $(MOORHEN_ROOT)/build/flow/moorhen_lane/results/asap7/moorhen_lane/eco
 export LANE_LEF := $(LANE_RESULTS)/moorhen_lane.lef
 export SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 export SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 export ADDITIONAL_LEFS = $(LANE_LEF) $(SRAM_LEF)
 export ADDITIONAL_LIBS = $(LANE_RESULTS)/moorhen_lane_slow.lib $(SRAM_LIB)
-export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang

@@ -25,6 +25,30 @@ proc mean_arrival { pins property } {
   return [expr { $sum / [llength $pins] }]
 }
 
+# Insertion delay of the lane's core and ring trees from its clock pin at one corner: the
+# routed lane's clock report in FULL gives them from the port's clock edge, which includes
+# the delay of the lane SDC's driving cell, so the port's own arrival is taken off.
+proc lane_latency { corner } {
+  set log $::env(HDR_LANE_CLOCK_LOGS)/clock_6_final_FULL_$corner.log
+  if { ![file exists $log] } {
+    error "cts: the routed lane's clock report $log is missing"
+  }
+  set handle [open $log]
+  set text [read $handle]
+  close $handle
+  if { ![regexp {clock: port pll_a arrival +([-0-9.]+) ps} $text -> port] } {
+    error "cts: no port arrival in $log"
+  }
+  set latency [dict create]
+  foreach domain {core ring} {
+    if { ![regexp "clock: tree $domain +\\d+ sinks +insertion +\\S+ to +\\S+ mean +(\\S+)" $text -> mean] } {
+      error "cts: no $domain tree in $log"
+    }
+    dict set latency $domain [expr { $mean - $port }]
+  }
+  return $latency
+}
+
 proc mux_net { domain } {
   return [get_nets -of_objects [get_pins u_clocking/u_mux_$domain/u_ao22/Y]]
 }
@@ -76,16 +100,75 @@ dict for {name pins} $sram_pins {
 detailed_placement
 estimate_parasitics -placement
 
+# core branch balance
+# The core tree is built on the mux output and, apart from it, behind the statistics pass
+# gate, and the tree builder does not balance the two: after the first tree the gated
+# registers arrived some 60 ps after the others. The earlier branch gets buffers ahead of its
+# head until the branch means meet within half a measured step.
+proc branch_heads { } {
+  return [get_pins -of_objects [mux_net core] -filter "direction==input"]
+}
+
+proc head_registers { head } {
+  set cell [get_cells -of_objects $head]
+  return [tree_registers [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]]
+}
+
+set_case_analysis 0 [get_ports test_mode]
+set branch_steps {}
+set branch_last {}
+for { set round 0 } { $round < 16 } { incr round } {
+  estimate_parasitics -placement
+  set heads {}
+  set means {}
+  foreach head [branch_heads] {
+    set registers [head_registers $head]
+    if { [llength $registers] == 0 } {
+      continue
+    }
+    lappend heads $head
+    lappend means [mean_arrival $registers arrival_max_rise]
+  }
+  set target [tcl::mathfunc::max {*}$means]
+  set behind {}
+  set report {}
+  foreach head $heads mean $means {
+    set key [get_full_name $head]
+    if { [dict exists $branch_last $key] && $mean > [dict get $branch_last $key] + 1.0 } {
+      dict set branch_steps $key [expr { $mean - [dict get $branch_last $key] }]
+    }
+    dict set branch_last $key $mean
+    set step [expr { [dict exists $branch_steps $key] ? [dict get $branch_steps $key] : 20.0 }]
+    lappend report "$key [format %.1f $mean]"
+    if { $target - $mean > $step / 2.0 } {
+      lappend behind $head
+    }
+  }
+  puts "cts: core branch round $round, [join $report {, }] ps, [llength $behind] behind"
+  if { [llength $behind] == 0 } {
+    break
+  }
+  foreach head $behind {
+    lassign [[[sta::sta_to_db_pin $head] getInst] getLocation] x y
+    insert_buffer -buffer_cell $::env(HDR_BALANCE_CELL) -load_pins $head \
+      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+      -buffer_name branch_balance -net_name balanced_branch
+  }
+  detailed_placement
+}
+
 # top to lane balance
 # The top's core and ring registers are brought to the arrival of the lane's port
-# registers, which is the lane pin's arrival plus the lane's own insertion delay at the
-# slow corner (HDR_LANE_CORE_LATENCY, HDR_LANE_RING_LATENCY). Buffers go ahead of the
+# registers, which is the lane pin's arrival plus the lane's own insertion delay from its
+# pin at the slow corner, as the routed lane's clock report gives it. Buffers go ahead of the
 # top's tree when it is early, and ahead of the lane trunk when it is late. Each step is
 # measured, and a buffer is added only while the gap is over half a step.
 # The switch synchroniser trees follow the top's core, because in SHIFT their flops share
 # scan_clk and the chains with it.
 set_case_analysis 0 [get_ports test_mode]
-set lane_latency [dict create core $::env(HDR_LANE_CORE_LATENCY) ring $::env(HDR_LANE_RING_LATENCY)]
+set lane_latency [lane_latency slow]
+puts "cts: lane insertion from its pins, slow corner: core [format %.1f [dict get $lane_latency core]] ps,\
+  ring [format %.1f [dict get $lane_latency ring]] ps"
 set balance_count 0
 foreach {domain clock} {core pll_a ring ring_clk a core b core} {
   set step 20.0
@@ -130,34 +213,11 @@ puts "cts: $balance_count balance buffers"
 detailed_placement
 estimate_parasitics -placement
 
-# lane latency in the flow
-# The lane's timing views come from the placed lane and carry no clock tree. Until they
-# are written from the routed lane, the flow puts the lane's insertion delay at the slow
-# corner on its clock pins, so that repair sees the lane's port registers where the built
-# tree puts them. One value serves both corners, because set_clock_latency has no corner,
-# so hold at the fast corner across the lane boundary is judged one corner at a time
-# (hdr_route_timing.tcl).
-unset_case_analysis [get_ports test_mode]
-set lane_pin_latency {}
-foreach {domain clocks} {core {pll_a pll_b scan_clk} ring ring_clk} {
-  foreach clock $clocks {
-    foreach pin [lane_pins $clock] {
-      lappend lane_pin_latency $pin [expr { [get_property $pin arrival_max_rise] + [dict get $lane_latency $domain] }]
-    }
-  }
-}
-
 # port budgets against the built tree
+# The lane views are written from the routed lane, so their arcs hold the lane's own tree.
+unset_case_analysis [get_ports test_mode]
 set ::clock_tree_built 1
 source $::env(HDR_FLOW_SDC)
-foreach {pin latency} $lane_pin_latency {
-  set_clock_latency $latency $pin
-  puts "cts: [get_full_name $pin] latency [format %.1f $latency] ps"
-}
-
-# A hold check takes the late latency, which is the slow corner's, so a lane's capture at
-# the fast corner is some 200 ps later than the lane's own tree puts it.
-set_false_path -hold -to [get_pins -of_objects [get_cells u_lane*] -filter "direction==input"]
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

@@ -65,6 +65,8 @@ foreach domain {core ring a b} {
 }
 puts "cts: [llength $roots] tree roots: [join $roots { }]"
 
+# Leaves of 30 registers within 50 um spread up to 88 ps on one leaf net once globally
+# routed, so the clusters are smaller.
 set ::env(CTS_ARGS) [list -clk_nets [join $roots " "] -sink_clustering_enable \
-  -repair_clock_nets -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
+  -repair_clock_nets -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
   -buf_list $::env(HDR_CTS_BUFFERS) -root_buf [lindex $::env(HDR_CTS_BUFFERS) end]]

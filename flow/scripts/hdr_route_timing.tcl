@@ -27,27 +27,7 @@ set ::clock_tree_built 1
 read_sdc $::env(MOORHEN_ROOT)/constraints/$::env(DESIGN_NAME)/$mode.sdc
 set_propagated_clock [all_clocks]
 
-# lane latency of this corner
-# The lane views carry no clock tree yet, so each lane clock pin gets its own arrival
-# plus the lane's insertion delay at this corner, as the clock tree stage does for the
-# slow corner.
-set lane_latency [dict get [list slow [list core $::env(HDR_LANE_CORE_LATENCY) ring $::env(HDR_LANE_RING_LATENCY)] \
-  fast [list core $::env(HDR_LANE_CORE_LATENCY_FAST) ring $::env(HDR_LANE_RING_LATENCY_FAST)]] $corner]
-set pin_latency {}
-foreach {domain clocks} {core {pll_a pll_b scan_clk} ring ring_clk} {
-  foreach clock $clocks {
-    foreach pin [get_pins -quiet u_lane*/$clock] {
-      set arrival [get_property $pin arrival_max_rise]
-      if { [string is double -strict $arrival] && abs($arrival) < 1e6 } {
-        lappend pin_latency $pin [expr { $arrival + [dict get $lane_latency $domain] }]
-      }
-    }
-  }
-}
-foreach {pin latency} $pin_latency {
-  set_clock_latency $latency $pin
-}
-
+# The lane views come from the routed lane, so their arcs hold the lane's own tree.
 puts "timing: $stage $mode $corner"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1

@@ -71,6 +71,11 @@ report_worst_slack -max -digits 1
 # Latencies count from the clock edge at the lane's port, the delay of the SDC's driving
 # cell included.
 puts "clock: $stage $mode $corner, $clock"
+# The port's own arrival is the delay of the SDC's driving cell, which the top replaces by
+# its trunk: the top's tree subtracts it from the insertion delays below.
+set port_net [get_nets [[[sta::sta_to_db_port [get_ports $clock]] getNet] getName]]
+set port_loads [get_pins -of_objects $port_net -filter "direction==input"]
+puts [format "clock: port %s arrival %.1f ps" $clock [get_property [lindex $port_loads 0] arrival_max_rise]]
 
 foreach domain {core ring a b} {
   set sinks [tree_sinks [get_pins u_clocking/u_mux_$domain/u_ao22/Y]]

@@ -8,7 +8,7 @@ import time
 from pathlib import Path
 
 from common import (ANNOTATION_KEYS, BUILD, CORNERS, LEVELS, annotation, annotation_problems, fail,
-                    flow_results, kit_liberty, latest_stage, main_guard, records, relative, require_file,
+                    final_results, flow_results, kit_liberty, latest_stage, main_guard, records, relative, require_file,
                     require_tool, run, run_all, spef_name_clashes, sram_liberty, table)
 
 MODES = {"FULL": "pll_a", "REDUCED": "pll_b"}
@@ -186,7 +186,7 @@ def lane_figures(found, lane):
 
 
 def check_level(level, args, lane=None):
-    results = flow_results(level, args.work.get(level))
+    results = final_results(level, args.work.get(level))
     database = Path(args.odb[level]) if level in args.odb else latest_stage(results, STAGES, "database after CTS")
     require_file(database, "database")
     spef = None
@@ -201,7 +201,7 @@ def check_level(level, args, lane=None):
     for corner in args.corners:
         liberty = kit_liberty(corner)
         if level == "moorhen_hdr":
-            views = Path(args.lane_views) if args.lane_views else flow_results("moorhen_lane", args.work.get("moorhen_lane"))
+            views = Path(args.lane_views) if args.lane_views else final_results("moorhen_lane", args.work.get("moorhen_lane"))
             liberty += [require_file(views / f"moorhen_lane_{corner}.lib", "lane view"), sram_liberty()]
         for mode in args.modes:
             tasks.append(lambda m=mode, c=corner, lib=liberty:

@@ -80,9 +80,18 @@ def sram_liberty():
                         "SRAM view")
 
 
-def flow_results(level, work=None):
+# The flow variant that holds each level's final database: the lane's routed hold ECO is a
+# variant of its own (eco), and the top is finished in its base variant.
+FINAL_VARIANT = {"moorhen_lane": "eco", "moorhen_hdr": "base"}
+
+
+def flow_results(level, work=None, variant="base"):
     work = Path(work) if work else ROOT / "build" / "flow" / level
-    return work / "results" / "asap7" / level / "base"
+    return work / "results" / "asap7" / level / variant
+
+
+def final_results(level, work=None):
+    return flow_results(level, work, FINAL_VARIANT[level])
 
 
 def latest_stage(results, stages, what):

@@ -5,7 +5,7 @@ import argparse
 import time
 from pathlib import Path
 
-from common import (ANNOTATION_KEYS, BUILD, ROOT, annotation, annotation_problems, fail, flow_results,
+from common import (ANNOTATION_KEYS, BUILD, ROOT, annotation, annotation_problems, fail, final_results,
                     kit_liberty, main_guard, records, relative, require_file, require_tool, run, run_all,
                     spef_name_clashes, sram_liberty, table)
 
@@ -44,7 +44,7 @@ def level_inputs(level, signoff_out, work, netlist=None, spef=None):
                      f"({' or '.join(names)}.spef in {relative(signoff_out / 'parasitics')})")
             spef[corner] = found[0]
         return netlist, spef, "sign-off"
-    results = flow_results(level, work)
+    results = final_results(level, work)
     netlist = results / "6_final.v"
     parasitics = results / "6_final.spef"
     missing = [relative(path) for path in (netlist, parasitics) if not path.is_file()]

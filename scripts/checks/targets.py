@@ -5,7 +5,7 @@ import argparse
 import time
 from pathlib import Path
 
-from common import (BUILD, LEVELS, fail, flow_results, latest_stage, main_guard, records, relative,
+from common import (BUILD, LEVELS, fail, flow_results, final_results, latest_stage, main_guard, records, relative,
                     require_file, require_tool, run, run_all, table)
 
 STAGES = ("6_final.odb", "5_route.odb", "5_2_route.odb", "5_1_grt.odb", "4_cts.odb", "3_place.odb",
@@ -135,7 +135,8 @@ def channels(found):
 
 def check_level(level, args):
     results = flow_results(level, args.work.get(level))
-    database = Path(args.odb[level]) if level in args.odb else latest_stage(results, STAGES, "database")
+    final = final_results(level, args.work.get(level))
+    database = Path(args.odb[level]) if level in args.odb else latest_stage(final, STAGES, "database")
     require_file(database, "database")
     synthesised = require_file(Path(args.synth[level]) if level in args.synth else results / "1_synth.odb",
                                "synthesised database")

@@ -31,13 +31,20 @@ def normal(name):
     return name.replace("\\", "")
 
 
-def flow_results(level):
-    return ROOT / "build" / "flow" / level / "results" / "asap7" / level / "base"
+# The flow variant that holds each level's final database: the lane's routed hold ECO is a
+# variant of its own (eco). The chain order is written in the base variant at placement.
+FINAL_VARIANT = {"moorhen_lane": "eco", "moorhen_hdr": "base"}
+
+
+def flow_results(level, variant="base"):
+    return ROOT / "build" / "flow" / level / "results" / "asap7" / level / variant
 
 
 def level_netlist(level, work, timeout, edit=None):
-    folder = flow_results(level)
-    chains = folder / "scan_chains.json"
+    chains = flow_results(level) / "scan_chains.json"
+    folder = flow_results(level, FINAL_VARIANT[level])
+    if not (folder / "6_final.v").is_file():
+        folder = flow_results(level)
     source = None
     if (folder / "6_final.v").is_file():
         source = folder / "6_final.v"
