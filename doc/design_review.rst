@@ -2,11 +2,9 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by reviewers who had no
-part in it. Each finding below was worked through as a concrete failing case and the plan was
-changed as stated. A second review of the plan found cases S1 to S6. The last column names the
-test or run that covers each finding. Where it needs a layout, the finding stays open until the
-first full pass.
+Each finding below is a concrete failing case from the reviews of the plan, and the plan was
+changed as stated. The second review added cases S1 to S6. The last column names the test or
+run that covers each finding.
 
 First review
 ============

@@ -18,3 +18,5 @@ top_cts_sram_direct,moorhen_hdr,cts,-291.3,,-508.6,,,,,SRAM clock pins hung stra
 top_cts_lane_latency_two_corners,moorhen_hdr,cts,1.0,,-147.2,,,,,lane pin latency late at SS and early at FF; 762 false hold misses out of the lanes; stopped
 top_cts,moorhen_hdr,cts,1.0,0,10.0,,,,,flow view after repair; 42 balance and 559 hold buffers; slow lane latency on the lane pins
 top_grt,moorhen_hdr,grt,-9.0,-16.3,-57.6,0,,2681.9,18479,FULL at SS one corner a session; REDUCED +244.7; FULL hold at FF -86.9; readout feedthrough hold -19 to -42
+lane_backend_3,moorhen_lane,route,128.7,0,4.5,0,0,3377.4,21729,lane from the committed scripts; 46 balance buffers; GRT 0 overflow; route 36 min; SHIFT hold -1.4 at FF before the ECO; one hold buffer and a full reroute
+lane_signoff_2,moorhen_lane,signoff,128.7,0,4.5,0,0,3377.4,21729,SIGNOFF PASS; 27 checks; IR drop 0.452%; after lockup latches were allowed and crossing names followed the netlist
