@@ -39,8 +39,8 @@ compares the committed files with a fresh set.
      - contents
    * - ``frames.hex``
      - frame record, after a header
-     - actions (frame markers, ring write, capture, resets, an update after a core reset, sweep
-       point), the expected ``L`` and ``tg_ratio`` after the strobe, the indices of the ring vectors, and each lane's sets
+     - actions (frame markers, ring write, capture, resets, an update after a core reset, a stop of
+       ``pll_b``, sweep point), the expected ``L`` and ``tg_ratio`` after the strobe, the indices of the ring vectors, and each lane's sets
    * - ``sets.hex``
      - set
      - long and short phases, markers, ``bad``, idle cycles before the set, start of a burst
@@ -134,7 +134,7 @@ A run is chosen with ``+test=NAME``, which names its folder under ``tests/cases/
      - ``FULL`` to ``REDUCED`` and back at the strobe, the next frame at the minimum gap, ``rate_sel`` read back
      - R1
    * - ``test=core_reset_reduced``
-     - a core reset in mid-traffic in ``REDUCED``, which restarts on ``pll_b`` and takes the ring registers, not the shift flops; a core reset in mid-traffic followed by a ring update of ``clk_sel`` on the first ``ring_clk`` edge 24 ns or more after ``core_rst_n`` rises, once to ``REDUCED`` and once back, with traffic running on the old clock until the strobe
+     - a core reset in mid-traffic in ``REDUCED``, which restarts on ``pll_b`` and takes the ring registers, not the shift flops; a core reset in mid-traffic followed by a ring update of ``clk_sel`` on the first ``ring_clk`` edge 24 ns or more after ``core_rst_n`` rises, once to ``REDUCED`` and once back, with traffic running on the old clock until the strobe; ``pll_b`` stopped in its low phase in ``REDUCED`` blanking, ``clk_sel`` written back to 0 over the ring while every core clock is stopped and a core reset of 20 ns, after which every level runs on ``pll_a`` and a frame of 24 sets a lane comes out, with ``pll_b`` stopped to the end of the run
      - S1
    * - ``test=stats``
      - a frame with 3.4% defective pixels, a frame with none binned, 256 binned sets between frames that are dropped and saturate ``drop_count``; 36 frames at ``L = 45`` whose sets sit on the lower or upper edges of their bins, so that a move of one bin in any of them moves ``P`` or ``M``, over every exponent of both bin functions; ``frame_count`` wraps; two frames at each of ``L`` = 45, 3, 15, 21, 27, 33, 39, 42 and 9 whose median ambient is held by 80 or 81 sets on the lower or upper edge of one bin, with short ambients up to 3996
@@ -143,7 +143,7 @@ A run is chosen with ``+test=NAME``, which names its folder under ``tests/cases/
      - at ``L`` = 0, 24, 35, 44 and 48 the last 90 sets of every lane reach every bank word; one lane, a different one each frame, ends in the cycle of ``tg_frame_end`` and 24 cycles after the others; statistics and ``drop_count`` read back after each frame
      - R4
    * - ``test=merge``
-     - ``L`` = 3, 48 and 0 through the override (``override_l`` = 60 for 48), saturated long sets, a lane with a low ``sat_level``
+     - ``L`` = 3, 48 and 0 through the override (``override_l`` = 60 for 48), saturated long sets, a lane with a low ``sat_level``; after the strobes that step ``L`` from 3 to 48 and from 48 to 0, 42 sets a lane in blanking whose long amplitudes cover the band in use, the band just broadcast and the range between them, which must keep the thresholds of their frame until the next ``rd_sof``
      - R3, R14
    * - ``test=ring``
      - a scene that saturates both exposures steps ``L`` up every frame to 48, where it holds; captures from 160 ns before to 60 ns after the strobe read the old or the new ``L``, and both are seen
@@ -193,13 +193,19 @@ here because sign-off's mutation check can draw them.
 
    * - fault
      - why no run sees it
-   * - a bank count bit of weight 2^31 or more stuck
+   * - a bank count bit of weight 2^31 or more stuck, in the bank or in the pass's read register
      - a bin needs 2^31 sets in one frame
-   * - the reset of the second stage of a core-side ring synchroniser lost
-     - the core clock is stopped during a core reset, and the stage is cleared on the second edge after it, while every register that it feeds is still in reset
+   * - the reset lost of a register whose only input is a register that the same reset clears (the second stage of a core-side ring synchroniser, a valid bit of the lane pipeline after the input register)
+     - the core clock is stopped during a core reset and restarts with two edges in reset, so the register is cleared on the second edge, while the registers that it feeds are still in reset or take data that no valid bit marks
+   * - a ring capture that arrives while the previous capture is still in its handshake taken as part of that capture
+     - the handshake is over 6 ``ring_clk`` cycles after the command, and the interface keeps the next command 8 cycles away. Only a stopped core clock holds a capture, and the captures that wait then complete after the core reset with the values of a core cycle after it, which the interface does not fix
+   * - the capture's status register loaded in every core cycle but the one that takes the capture
+     - the read then holds the status and configuration of the last core cycle before the shift flops load, which is still one core cycle within the 8 ``ring_clk`` cycles that the interface allows
+   * - the pending flag of a ring update never cleared
+     - the ring repeats the update handshake every 6 ``ring_clk`` cycles, and the core copies the same ring registers again. A later update reaches the core within about 55 ns, inside the 100 ns of the interface, and a ring reset clears the flag with the ring registers
    * - the cross-coupling term of a clock switch request stuck open
      - both branches are open for a few edges of a switch back to ``pll_a``, in blanking with the lane idle; only sets sampled 60 ns or more after the strobe are specified, and the switch is over by then
-   * - the first stage of the ring-clock view of the core reset in rate control stuck at 1
+   * - the first stage of the ring-clock view of the core reset in rate control stuck at 1 or never reset
      - ``rate_sel`` takes its value from the ring's ``clk_sel`` one ``ring_clk`` edge sooner after a core reset; this differs only for an update of ``clk_sel`` in the 30 ns after ``core_rst_n`` rises, which the interface does not allow
 
 Netlist and four-state simulations

@@ -29,6 +29,7 @@ module moorhen_hdr_tb;
   localparam int F_SHIFT_ONLY = 1 << 16;
   localparam int F_SWEEP_RING = 1 << 17;
   localparam int F_UPDATE_AFTER = 1 << 18;
+  localparam int F_PLL_B_STOP = 1 << 19;
 
   // clocks and resets
   logic pll_a = 1'b0;
@@ -37,6 +38,7 @@ module moorhen_hdr_tb;
   logic scan_clk = 1'b0;
   logic core_rst_n = 1'b1;
   logic ring_rst_n = 1'b1;
+  bit pll_b_stop = 1'b0;
 
   // readout
   logic [3:0] rd_valid = '0;
@@ -299,6 +301,8 @@ module moorhen_hdr_tb;
   initial begin
     #0.537;
     forever begin
+      // a stopped pll_b stays in its low phase
+      wait (!pll_b_stop);
       rise_b = $realtime;
       cycles_b++;
       pll_b = 1;
@@ -922,6 +926,15 @@ module moorhen_hdr_tb;
       return;
     end
 
+    // every core clock stops with pll_b, until a core reset restarts the block on the clk_sel
+    // written over the ring
+    if ((flags & F_PLL_B_STOP) != 0) begin
+      after_tick();
+      pll_b_stop = 1;
+      mode_b = 0;
+      either_clock = 0;
+    end
+
     if ((flags & F_WRITE) != 0) begin
       ring_transfer(0, 0, ring_table[field(record, 48, 8)], 1, value);
       #100.0;
@@ -931,6 +944,12 @@ module moorhen_hdr_tb;
     if ((flags & F_RESET_BEFORE) != 0) begin
       after_tick();
       both_resets(20.0);
+    end
+    if ((flags & F_PLL_B_STOP) != 0) begin
+      after_tick();
+      core_reset_start();
+      #20.0;
+      core_reset_end();
     end
 
     reduced = (flags & F_REDUCED) != 0;
