@@ -15,6 +15,14 @@ lib = { slow = "$lane_views/moorhen_lane_slow.lib", typical = "$lane_views/moorh
 name = "fakeregfile_128x64"
 model = ["rtl/model/fakeregfile_128x64.sv"]
 
+# supplies
+# The chip's bumps stand on a 50 um grid, those of each rail 25 um from the other's, over the
+# M9 straps (hdr_pdn.tcl: VDD straps at x = 38.58 um plus multiples of 50, VSS at 13.58). Each
+# strap takes two bumps, 25 um above and below the die's centre line.
+[power]
+sources.VDD = [["M9", 38.58, 27.515], ["M9", 38.58, 77.515], ["M9", 88.58, 27.515], ["M9", 88.58, 77.515], ["M9", 138.58, 27.515], ["M9", 138.58, 77.515], ["M9", 188.58, 27.515], ["M9", 188.58, 77.515], ["M9", 238.58, 27.515], ["M9", 238.58, 77.515], ["M9", 288.58, 27.515], ["M9", 288.58, 77.515], ["M9", 338.58, 27.515], ["M9", 338.58, 77.515], ["M9", 388.58, 27.515], ["M9", 388.58, 77.515]]
+sources.VSS = [["M9", 13.58, 27.515], ["M9", 13.58, 77.515], ["M9", 63.58, 27.515], ["M9", 63.58, 77.515], ["M9", 113.58, 27.515], ["M9", 113.58, 77.515], ["M9", 163.58, 27.515], ["M9", 163.58, 77.515], ["M9", 213.58, 27.515], ["M9", 213.58, 77.515], ["M9", 263.58, 27.515], ["M9", 263.58, 77.515], ["M9", 313.58, 27.515], ["M9", 313.58, 77.515], ["M9", 363.58, 27.515], ["M9", 363.58, 77.515], ["M9", 413.58, 27.515], ["M9", 413.58, 77.515]]
+
 # timing modes, FULL first as the main mode
 
 [[mode]]
@@ -138,3 +146,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains stitched after global placement, so the synthesised netlist has neither"
+
+# the routed top, and the synthesised netlist that it was built from
+[files]
+synth = "build/flow/moorhen_hdr/results/asap7/moorhen_hdr/base/1_2_yosys.v"
+odb = "build/flow/moorhen_hdr/results/asap7/moorhen_hdr/base/6_final.odb"
+gds = "build/flow/moorhen_hdr/results/asap7/moorhen_hdr/base/6_final.gds"

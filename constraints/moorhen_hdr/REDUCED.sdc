@@ -34,11 +34,6 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks pll_a]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks pll_b] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks pll_b] -to [get_clocks ring_clk]
 
-# Nothing of the core runs on pll_a in REDUCED: that branch of every switch is closed. The
-# only path from pll_a into the ring clock is the scan chain, from the lockup latch after
-# the pll_a synchronisers into a ring register's scan input, which scan_en = 0 deselects.
-set_false_path -from [get_clocks pll_a] -to [get_clocks ring_clk]
-
 # mode
 # Scan is off, and every clock mux passes its functional clock. scan_clk is held low
 # because it runs only while shifting.
