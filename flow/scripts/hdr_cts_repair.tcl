@@ -203,9 +203,11 @@ foreach {domain clock} {core pll_a ring ring_clk a core b core} {
       }
     }
     lassign [[[sta::sta_to_db_pin [lindex $loads 0]] getInst] getLocation] x y
+    # insert_buffer appends a number to both names, so instance and net must start apart, or
+    # the final netlist declares a wire and a cell of one name.
     insert_buffer -buffer_cell $::env(HDR_BALANCE_CELL) -load_pins $loads \
       -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
-      -buffer_name clock_balance -net_name clock_balance
+      -buffer_name clock_balance -net_name balanced_clock
     incr balance_count
   }
 }
