@@ -196,7 +196,9 @@ foreach {domain clock} {core pll_a ring ring_clk a core b core} {
       set loads [get_pins -of_objects [mux_net $domain] -filter "direction==input"]
     } else {
       set loads {}
-      foreach load [get_pins -of_objects [get_nets $clock] -filter "direction==input"] {
+      set port_buffer [get_cells -of_objects [get_pins -of_objects [get_nets $clock] -filter "direction==input"]]
+      set buffered [get_nets -of_objects [get_pins -of_objects $port_buffer -filter "direction==output"]]
+      foreach load [get_pins -of_objects $buffered -filter "direction==input"] {
         if { [string match BUF* [get_property [get_cells -of_objects $load] ref_name]] } {
           lappend loads $load
         }

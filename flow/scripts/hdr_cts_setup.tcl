@@ -22,25 +22,55 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $::hdr_sram_clock_pins] SRAM clock pins disconnected"
 
+# clock ports and supplies of the clocking cells
+# The clocking cells are dont_touch, which stops both a port buffer and global_connect at
+# their pins (their supply pins were still open after the floorplan), so dont_touch is
+# lifted for this step and set again. Each clock port then drives one buffer at its pin.
+proc port_location { bterm } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr { min(max([$box xCenter], [$core xMin]), [$core xMax]) / double($dbu) }]
+  set y [expr { min(max([$box yCenter], [$core yMin]), [$core yMax]) / double($dbu) }]
+  return [list $x $y]
+}
+
+set protected {}
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] } {
+    $inst setDoNotTouch 0
+    lappend protected $inst
+  }
+}
+foreach clock {pll_a pll_b scan_clk ring_clk} {
+  set bterm [$block findBTerm $clock]
+  set loads [get_pins -of_objects [get_nets [[$bterm getNet] getName]] -filter "direction==input"]
+  insert_buffer -buffer_cell $::env(HDR_CLOCK_PORT_BUFFER) -load_pins $loads \
+    -location [port_location $bterm] -buffer_name ${clock}_port_buffer -net_name ${clock}_buffered
+}
+global_connect
+foreach inst $protected {
+  $inst setDoNotTouch 1
+}
+puts "cts: clock ports buffered, [llength $protected] dont_touch cells connected to the supplies"
+
 # lane clock trunks
-# Every clock port drives the four lanes and the clocking cells directly. One strong
-# buffer beside the port takes the lane pins, and a tree of its own is built from it. The
-# switch gates and test muxes stay on the port net, because they are dont_touch or lie
-# ahead of the mux outputs, where nothing may be buffered.
+# Behind its port buffer every clock drives the four lanes and the clocking cells. One
+# strong buffer beside the port takes the lane pins, and a tree of its own is built from
+# it. The switch gates and test muxes stay on the buffered port net, because they are
+# dont_touch or lie ahead of the mux outputs, where nothing may be buffered.
 set roots {}
 foreach clock {pll_a pll_b scan_clk ring_clk} {
   set port [$block findBTerm $clock]
+  set port_buffer [[lindex [[$port getNet] getITerms] 0] getInst]
   set lane_pins {}
-  foreach iterm [[$port getNet] getITerms] {
+  foreach iterm [[[$port_buffer findITerm Y] getNet] getITerms] {
     if { [[[$iterm getInst] getMaster] isBlock] } {
       lappend lane_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
   }
-  set box [$port getBBox]
-  set core [$block getCoreArea]
-  set x [expr { min(max([$box xCenter], [$core xMin]), [$core xMax]) / double($dbu) }]
-  set y [expr { min(max([$box yCenter], [$core yMin]), [$core yMax]) / double($dbu) }]
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $lane_pins -location [list $x $y] \
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $lane_pins -location [port_location $port] \
     -buffer_name lane_${clock}_trunk -net_name lane_${clock}_trunk
   set trunk [get_full_name [get_nets -of_objects [lindex $lane_pins 0]]]
   puts "cts: $clock trunk $trunk to [llength $lane_pins] lane pins"
