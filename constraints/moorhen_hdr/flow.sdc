@@ -34,8 +34,9 @@ set_max_delay 888.889 -ignore_clock_latency -from [get_clocks ring_clk] -to [get
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks pll_a]
 set_max_delay 1333.333 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks pll_b]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks pll_b]
+# Into the ring clock hold stays checked. In each rate mode the sign-off times the scan path
+# from the closed PLL's lockup latch into a ring register's scan input, which must hold.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks {pll_a pll_b}] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks {pll_a pll_b}] -to [get_clocks ring_clk]
 
 # on-chip variation
 set_timing_derate -early 0.95
@@ -61,6 +62,10 @@ set period 888.889
 # readout
 set_input_delay {*}$core -max [expr {0.45 * $period}] [get_ports rd*]
 set_input_delay {*}$core -min 0 [get_ports rd*]
+# Readout runs straight into the lane pins, whose hold differs between the rates and in
+# shift, so its hold is checked against each clock that a mode budgets it on.
+set_input_delay {*}[at_mean_arrival pll_b] -min 0 -add_delay [get_ports rd*]
+set_input_delay {*}$scan -min 0 -add_delay [get_ports rd*]
 
 # merged outputs
 set_output_delay {*}$core -max [expr {0.40 * $period}] [get_ports mo*]

@@ -228,6 +228,11 @@ report_worst_slack -min
 report_checks -path_delay min -group_path_count 3 -format end
 report_checks -path_delay max -group_path_count 3 -format end
 
+# long nets
+# The threshold bus runs from one inverter to all four lanes, about 400 um, and left the
+# first routed top at 0.46 ns of slew, over the 0.32 ns limit. Such nets are split here.
+repair_design -max_wire_length 150 -slew_margin 20 -cap_margin 20
+
 # setup at the slow corner, hold at the fast one
 repair_timing_helper
 detailed_placement
