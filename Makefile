@@ -39,7 +39,7 @@ SIGNOFF_OUT = build/signoff-runs
 
 .PHONY: help ci generated bench mutants lane-place lane-route lane-views top-trial-synth top-synth top-place top-route \
   early floorplan-check signoff signoff-lane signoff-top handoff sim-four-state sim-switch sim-scan \
-  check-skew check-targets check-flat clean
+  check-skew check-targets check-flat pictures clean
 
 help:
 	@echo "make ci         checks run on every landing (about 20 minutes)"
@@ -157,10 +157,10 @@ SIGNOFF_STEPS = sim-four-state sim-switch sim-scan signoff-lane signoff-top chec
   check-flat
 
 signoff-lane: lane-route
-	signoff run signoff/moorhen_lane.toml --out $(SIGNOFF_OUT)/moorhen_lane
+	signoff run signoff/moorhen_lane.toml --record --out $(SIGNOFF_OUT)/moorhen_lane
 
 signoff-top: top-route
-	signoff run signoff/moorhen_hdr.toml --out $(SIGNOFF_OUT)/moorhen_hdr
+	signoff run signoff/moorhen_hdr.toml --record --out $(SIGNOFF_OUT)/moorhen_hdr
 
 signoff:
 	failed=""; \
@@ -173,14 +173,26 @@ signoff:
 HANDOFF = build/handoff
 handoff: lane-route top-route
 	mkdir -p $(HANDOFF)
-	cp $(LANE_RESULTS)/6_final.gds $(HANDOFF)/moorhen_lane.gds
-	cp $(LANE_RESULTS)/6_final.v $(HANDOFF)/moorhen_lane.v
-	cp $(LANE_RESULTS)/6_final.spef $(HANDOFF)/moorhen_lane.spef
-	cp $(LANE_RESULTS)/moorhen_lane.lef $(LANE_RESULTS)/moorhen_lane_*.lib $(HANDOFF)/
+	cp $(LANE_FINAL)/6_final.gds $(HANDOFF)/moorhen_lane.gds
+	cp $(LANE_FINAL)/6_final.v $(HANDOFF)/moorhen_lane.v
+	cp $(LANE_FINAL)/6_final.spef $(HANDOFF)/moorhen_lane.spef
+	cp $(LANE_FINAL)/moorhen_lane.lef $(LANE_FINAL)/moorhen_lane_*.lib $(HANDOFF)/
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/moorhen_hdr.gds
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/moorhen_hdr.v
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/moorhen_hdr.spef
+	for corner in slow typical fast; do \
+	  $(ORFS) $(TOP_CONFIG) run RUN_SCRIPT=$(ROOT)/flow/scripts/hdr_views.tcl VIEW_CORNER=$$corner \
+	    RUN_LOG_NAME_STEM=views_$$corner; \
+	done
+	cp $(TOP_RESULTS)/moorhen_hdr.lef $(TOP_RESULTS)/moorhen_hdr_*.lib $(HANDOFF)/
 	for mode in FULL REDUCED SHIFT; do cp constraints/moorhen_hdr/$$mode.sdc $(HANDOFF)/moorhen_hdr_$$mode.sdc; done
+
+# layout pictures of the routed levels
+pictures:
+	LAYOUT=$(LANE_FINAL)/6_final.odb PICTURE=runs/pictures/moorhen_lane_routed.png \
+	  openroad -no_splash -no_settings -threads 2 -exit scripts/layout_picture.tcl
+	LAYOUT=$(TOP_RESULTS)/6_final.odb PICTURE=runs/pictures/moorhen_hdr_routed.png \
+	  openroad -no_splash -no_settings -threads 2 -exit scripts/layout_picture.tcl
 
 clean:
 	rm -rf build/flow build/signoff-runs
