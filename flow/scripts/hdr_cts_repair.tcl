@@ -100,6 +100,64 @@ dict for {name pins} $sram_pins {
 detailed_placement
 estimate_parasitics -placement
 
+# far leaf sinks
+# The tree builder's leaves reached some registers and lane pins 50 to 100 um from their
+# buffer, which the first routed top clocked with up to 112 ps of slew at the typical corner
+# against 60. Sinks over 35 um from their leaf buffer are gathered in groups of 20 um and get
+# a buffer of their own beside them.
+proc pin_location { pin } {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+
+set far_buffers 0
+foreach db_net [$block getNets] {
+  if { ![string match clknet* [$db_net getName]] } {
+    continue
+  }
+  set net [get_nets -quiet [string map {[ \\[ ] \\]} [$db_net getName]]]
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if { [llength $driver] != 1 } {
+    continue
+  }
+  lassign [pin_location $driver] driver_x driver_y
+  set far {}
+  foreach load [get_pins -of_objects $net -filter "direction==input"] {
+    lassign [pin_location $load] x y
+    set distance [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
+    if { $distance > 35 * $dbu } {
+      lappend far [list $load $x $y $distance]
+    }
+  }
+  set far [lsort -real -decreasing -index 3 $far]
+  while { [llength $far] } {
+    lassign [lindex $far 0] seed seed_x seed_y
+    set group {}
+    set rest {}
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach entry $far {
+      lassign $entry load x y
+      if { abs($x - $seed_x) + abs($y - $seed_y) <= 20 * $dbu } {
+        lappend group $load
+        set x_sum [expr { $x_sum + $x }]
+        set y_sum [expr { $y_sum + $y }]
+      } else {
+        lappend rest $entry
+      }
+    }
+    set far $rest
+    set count [llength $group]
+    insert_buffer -buffer_cell $::env(HDR_SRAM_CLOCK_CELL) -load_pins $group \
+      -location [list [expr { $x_sum / $count / $dbu }] [expr { $y_sum / $count / $dbu }]] \
+      -buffer_name far_clock -net_name far_sinks
+    incr far_buffers
+  }
+}
+puts "cts: $far_buffers buffers beside far leaf sinks"
+detailed_placement
+estimate_parasitics -placement
+
 # core branch balance
 # The core tree is built on the mux output and, apart from it, behind the statistics pass
 # gate, and the tree builder does not balance the two: after the first tree the gated
