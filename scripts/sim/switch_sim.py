@@ -29,10 +29,13 @@ RUNS = [
 
 
 def flow_netlist(level):
-    folder = ROOT / "build" / "flow" / level / "results" / "asap7" / level / "base"
-    for name in ("6_final.v", "1_2_yosys.v", "1_synth.v"):
-        if (folder / name).is_file():
-            return folder / name
+    # the routed lane's hold ECO is a flow variant of its own
+    results = ROOT / "build" / "flow" / level / "results" / "asap7" / level
+    candidates = [results / "eco" / "6_final.v"]
+    candidates += [results / "base" / name for name in ("6_final.v", "1_2_yosys.v", "1_synth.v")]
+    for path in candidates:
+        if path.is_file():
+            return path
     return None
 
 
