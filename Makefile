@@ -15,6 +15,7 @@ TOP_WORK = $(ROOT)/build/flow/moorhen_hdr
 LANE_RESULTS = $(LANE_WORK)/results/asap7/moorhen_lane/base
 LANE_FINAL = $(LANE_WORK)/results/asap7/moorhen_lane/eco
 TOP_RESULTS = $(TOP_WORK)/results/asap7/moorhen_hdr/base
+TOP_FINAL = $(TOP_WORK)/results/asap7/moorhen_hdr/eco
 # trial synthesis of the top on the placed lane's views, for CI
 TOP_TRIAL_WORK = $(ROOT)/build/flow/moorhen_hdr_trial
 TOP_TRIAL_RESULTS = $(TOP_TRIAL_WORK)/results/asap7/moorhen_hdr/base
@@ -27,7 +28,8 @@ LANE_INPUTS = $(SHARED_HOOKS) flow/scripts/lane_pins.tcl flow/scripts/lane_pdn.t
   flow/scripts/lane_eco.tcl flow/scripts/lane_views*.tcl constraints/moorhen_lane/flow.sdc constraints/moorhen_lane/views.sdc \
   constraints/moorhen_lane/SHIFT.sdc
 TOP_INPUTS = $(SHARED_HOOKS) flow/scripts/hdr_geometry.py flow/scripts/hdr_macros.tcl flow/scripts/hdr_pins.tcl \
-  flow/scripts/hdr_pdn.tcl flow/scripts/hdr_cts_*.tcl flow/scripts/hdr_route_final.tcl constraints/moorhen_hdr/flow.sdc
+  flow/scripts/hdr_pdn.tcl flow/scripts/hdr_cts_*.tcl flow/scripts/hdr_route_final.tcl flow/scripts/hdr_eco.tcl \
+  constraints/moorhen_hdr/flow.sdc
 lane_stamp = python3 scripts/flow_stamp.py $(1) --work $(LANE_WORK) --design designs/moorhen_lane.json \
   --synth flow/moorhen_lane/config.mk --backend flow/moorhen_lane/*.mk $(LANE_INPUTS)
 # The top's synthesis also rests on the lane views that it reads (folder $(3)).
@@ -116,9 +118,16 @@ top-place: top-synth
 	$(ORFS) $(TOP_CONFIG) $(TOP_RESULTS)/3_place.odb
 	$(call top_stamp,record,$(TOP_WORK),$(LANE_FINAL))
 
+# Routed top: the flow to its final stage, then the hold ECO as the variant eco
+# (hdr_eco.tcl, then the flow's final report and GDS).
 top-route: top-place
 	$(ORFS) $(TOP_CONFIG) finish
 	$(call top_stamp,record,$(TOP_WORK),$(LANE_FINAL))
+	if [ ! -f $(TOP_FINAL)/6_final.gds ]; then \
+	  $(ORFS) $(TOP_CONFIG) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/scripts/hdr_eco.tcl \
+	    RUN_LOG_NAME_STEM=6_eco; \
+	  $(ORFS) $(TOP_CONFIG) FLOW_VARIANT=eco do-6_report do-gds; \
+	fi
 
 # constraints and floorplan, before routing
 early: lane-place top-trial-synth
@@ -177,21 +186,21 @@ handoff: lane-route top-route
 	cp $(LANE_FINAL)/6_final.v $(HANDOFF)/moorhen_lane.v
 	cp $(LANE_FINAL)/6_final.spef $(HANDOFF)/moorhen_lane.spef
 	cp $(LANE_FINAL)/moorhen_lane.lef $(LANE_FINAL)/moorhen_lane_*.lib $(HANDOFF)/
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/moorhen_hdr.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/moorhen_hdr.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/moorhen_hdr.spef
+	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/moorhen_hdr.gds
+	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/moorhen_hdr.v
+	cp $(TOP_FINAL)/6_final.spef $(HANDOFF)/moorhen_hdr.spef
 	for corner in slow typical fast; do \
-	  $(ORFS) $(TOP_CONFIG) run RUN_SCRIPT=$(ROOT)/flow/scripts/hdr_views.tcl VIEW_CORNER=$$corner \
-	    RUN_LOG_NAME_STEM=views_$$corner; \
+	  $(ORFS) $(TOP_CONFIG) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/scripts/hdr_views.tcl \
+	    VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=views_$$corner; \
 	done
-	cp $(TOP_RESULTS)/moorhen_hdr.lef $(TOP_RESULTS)/moorhen_hdr_*.lib $(HANDOFF)/
+	cp $(TOP_FINAL)/moorhen_hdr.lef $(TOP_FINAL)/moorhen_hdr_*.lib $(HANDOFF)/
 	for mode in FULL REDUCED SHIFT; do cp constraints/moorhen_hdr/$$mode.sdc $(HANDOFF)/moorhen_hdr_$$mode.sdc; done
 
 # layout pictures of the routed levels
 pictures:
 	LAYOUT=$(LANE_FINAL)/6_final.odb PICTURE=runs/pictures/moorhen_lane_routed.png \
 	  openroad -no_splash -no_settings -threads 2 -exit scripts/layout_picture.tcl
-	LAYOUT=$(TOP_RESULTS)/6_final.odb PICTURE=runs/pictures/moorhen_hdr_routed.png \
+	LAYOUT=$(TOP_FINAL)/6_final.odb PICTURE=runs/pictures/moorhen_hdr_routed.png \
 	  openroad -no_splash -no_settings -threads 2 -exit scripts/layout_picture.tcl
 
 clean:

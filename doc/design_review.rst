@@ -47,7 +47,7 @@ First review
      - A synchronous reset could glitch the mux or leave it on a stopped PLL.
      - serious
      - Reset only closes branch enables, asynchronously through the ICG latch, then the requested branch opens.
-     - switch simulation on the synthesised netlists, with 34 core resets across both switch directions and a stopped ``pll_b``
+     - switch simulation on the routed netlists of both levels (top ``top_backend_3``, lane ``lane_backend_3``), with 34 core resets across both switch directions and a stopped ``pll_b``; bench run ``test=core_reset_reduced`` with ``pll_b`` stopped
    * - R7
      - Ring values written during a core reset never reached the core.
      - serious
@@ -57,7 +57,7 @@ First review
      - Synchroniser flops ahead of the mux had no path to ``scan_clk``.
      - serious
      - They are clocked through their own test muxes. Only reset synchronisers stay out of the chains.
-     - scan shift simulation through the lane's 8 chains (the top's chains are open); sign-off constrained check in ``SHIFT``
+     - scan shift simulation through the 8 chains of the routed lane and the 40 chains of the routed top; sign-off constrained check in ``SHIFT``
    * - R9
      - Case analysis that held an ICG enable at 1 left every register unclocked in OpenSTA.
      - serious
@@ -67,22 +67,22 @@ First review
      - Lane views written from one mode's SDC had arcs on ``pll_a`` only.
      - serious
      - Views come from an SDC in which all three clocks reach the lane registers.
-     - sign-off at the top in all modes (open, needs the views)
+     - the routed lane's views hold 432, 432 and 444 arcs on ``pll_a``, ``pll_b`` and ``scan_clk`` in each corner (``lane_backend_3``); the top's sign-off times the lanes in all three modes (``top_backend_3``)
    * - R11
      - A mesh ending on M7 dropped about 3% in the top alone.
      - serious
      - Mesh to M9 with sources under the bumps.
-     - sign-off ir check (open, needs the routed layout)
+     - sign-off ir check with a source on the M9 straps under each bump: the lane drops 0.45% (``lane_signoff_2``), the top 5.97% on VDD against its 2% share (``top_backend_3``, open)
    * - R12
      - Ungated port registers sat 45 to 70 ps before the gated core registers.
      - serious
      - Port registers are ungated and their leaves aligned within 35 ps of the mean.
-     - sign-off clocks check on the routed lane (passed, port registers within 16 ps); skew script (lane port registers within 10.7 ps of the mean; top open)
+     - sign-off clocks check on the routed lane (port registers within 16.8 ps of the mean, ``lane_signoff_2``); skew script (lane port registers within 16.8 ps; top port registers 51.5 ps from the mean in ``top_backend_3``, open)
    * - R13
      - Synchroniser flops ahead of the mux broke the 80 ps skew target by design.
      - serious
      - Skew targets apply behind the mux. The synchronisers are reported apart.
-     - skew script, which reports the synchronisers apart (lane skew 30.5 ps behind the mux; top open)
+     - skew script, which reports the synchronisers apart (lane skew 35.3 ps behind the mux; top 135.6 ps, open, ``top_backend_3``)
    * - R14
      - At 8 bits the weight stopped at 255/256 and leaked the long set into a saturated pixel.
      - minor
@@ -102,12 +102,12 @@ First review
      - A 50 ps boundary margin did not cover uncertainty, skew and derate.
      - minor
      - The partition budgets leave 150 ps.
-     - flat timing script (open, needs both routed levels)
+     - flat timing script on both routed levels
    * - R18
      - Upright banks overfilled a 10 um channel.
      - minor
      - Superseded by S6: banks upright in facing pairs with the bank logic between them.
-     - floorplan check in CI; hold at the fast corner (open)
+     - floorplan check in CI; sign-off hold at the fast corner on the SRAM inputs of the routed top (``top_backend_3``)
 
 Second review
 =============

@@ -80,32 +80,32 @@ reason = "test_mode holds every synchronised reset inactive while shifting"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rate.rate_sel_q"]
+from = ["u_rate.rate_sel"]
 to = ["u_clocking.u_switch.u_sync_a.stage1_q", "u_clocking.u_switch.u_sync_b.stage1_q"]
 gated_by = ["u_clocking.u_switch.u_sync_a.q", "u_clocking.u_switch.u_sync_b.q"]
 reason = "rate_sel, the selection of all five clock switches, one ring-clock register sampled by the request synchroniser of each branch"
 
 [[crossing]]
 scheme = "other"
-from = ["u_rate.rate_sel_q"]
+from = ["u_rate.rate_sel"]
 to = ["u_lane*.rate_sel"]
 reason = "each lane samples rate_sel in the request synchronisers of its own switch, which the lane's sign-off checks"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_clocking.u_switch.u_sync_a.q", "u_clocking.u_switch.u_sync_b.q", "u_clocking.u_reset_a.stage2_q", "u_clocking.u_reset_b.stage2_q"]
-gated_by = ["u_rate.rate_sel_q"]
+gated_by = ["u_rate.rate_sel"]
 reason = "clock switch handshake, a branch is requested only while the enable of the other branch is low"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rate.selected_q"]
+from = ["u_rate.selected"]
 to = ["u_rate.u_sync_selected.stage1_q"]
 reason = "the core's sampled selection into the ring-clock register that drives rate_sel"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rate.rate_sel_q"]
+from = ["u_rate.rate_sel"]
 to = ["u_rate.u_sync.stage1_q"]
 reason = "the selection in use, copied by the core until its first strobe after a core reset"
 
@@ -150,5 +150,5 @@ reason = "scan flops are swapped in at the floorplan and the chains stitched aft
 # the routed top, and the synthesised netlist that it was built from
 [files]
 synth = "build/flow/moorhen_hdr/results/asap7/moorhen_hdr/base/1_2_yosys.v"
-odb = "build/flow/moorhen_hdr/results/asap7/moorhen_hdr/base/6_final.odb"
-gds = "build/flow/moorhen_hdr/results/asap7/moorhen_hdr/base/6_final.gds"
+odb = "build/flow/moorhen_hdr/results/asap7/moorhen_hdr/eco/6_final.odb"
+gds = "build/flow/moorhen_hdr/results/asap7/moorhen_hdr/eco/6_final.gds"

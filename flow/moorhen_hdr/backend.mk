@@ -23,3 +23,10 @@ export PRE_FINAL_REPORT_TCL = $(MOORHEN_SCRIPTS)/hdr_route_final.tcl
 # stays empty.
 export ADDITIONAL_GDS = $(LANE_RESULTS)/6_final.gds
 export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# routed ECO
+# Hold repair on the routed top against the flow constraints and the shift budgets
+# (hdr_eco.tcl), written as the fill stage of the variant eco and finished by the flow's final
+# report and GDS stages.
+export HDR_ECO_HOLD_MARGIN = 10
+export HDR_ECO_SOURCE = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base

@@ -80,9 +80,9 @@ def sram_liberty():
                         "SRAM view")
 
 
-# The flow variant that holds each level's final database: the lane's routed hold ECO is a
-# variant of its own (eco), and the top is finished in its base variant.
-FINAL_VARIANT = {"moorhen_lane": "eco", "moorhen_hdr": "base"}
+# The flow variant that holds each level's final database: each level's routed hold ECO is a
+# variant of its own (eco).
+FINAL_VARIANT = {"moorhen_lane": "eco", "moorhen_hdr": "eco"}
 
 
 def flow_results(level, work=None, variant="base"):

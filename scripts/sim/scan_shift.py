@@ -31,9 +31,9 @@ def normal(name):
     return name.replace("\\", "")
 
 
-# The flow variant that holds each level's final database: the lane's routed hold ECO is a
+# The flow variant that holds each level's final database: each level's routed hold ECO is a
 # variant of its own (eco). The chain order is written in the base variant at placement.
-FINAL_VARIANT = {"moorhen_lane": "eco", "moorhen_hdr": "base"}
+FINAL_VARIANT = {"moorhen_lane": "eco", "moorhen_hdr": "eco"}
 
 
 def flow_results(level, variant="base"):
