@@ -157,9 +157,10 @@ check-skew: lane-route top-route
 check-targets: lane-route top-route
 	PYTHONDONTWRITEBYTECODE=1 python3 scripts/checks/targets.py
 
-check-flat: signoff-lane signoff-top
-	PYTHONDONTWRITEBYTECODE=1 python3 scripts/checks/flat_timing.py --lane-out $(SIGNOFF_OUT)/moorhen_lane \
-	  --top-out $(SIGNOFF_OUT)/moorhen_hdr
+check-flat: lane-route top-route
+	PYTHONDONTWRITEBYTECODE=1 python3 scripts/checks/flat_timing.py \
+	  --top-netlist $(TOP_FINAL)/6_final.v --top-spef $(TOP_FINAL)/6_final.spef \
+	  --lane-netlist $(LANE_FINAL)/6_final.v --lane-spef $(LANE_FINAL)/6_final.spef
 
 # full rebuild and sign-off; every step runs, and the target fails if any of them failed
 SIGNOFF_STEPS = sim-four-state sim-switch sim-scan signoff-lane signoff-top check-skew check-targets \

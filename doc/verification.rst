@@ -323,37 +323,30 @@ response fits, if any.
 Results
 -------
 
+The figures below come from the final databases of both levels: the ECO'd lane of
+``lane_backend_3`` and the ECO'd top of ``top_eco``.
+
 .. list-table::
    :header-rows: 1
 
    * - script
      - design under test
-     - figure
+     - figures
      - result
    * - four-state
      - RTL
-     - ``four_state_unknown_events``
-     - 0 over 2794 ns, 800 sets merged, 2 strobes, 192 ring bits read
+     - 0 unknown events over 2794 ns, 800 sets merged, 2 strobes, 192 ring bits read
+     - pass
    * - switch
-     - top and lane netlists from synthesis in the flow
-     - ``shortest_phase_ps``
-     - 444.444, the high phase of ``pll_a``
-   * - switch
-     - same
-     - ``request_ns``
-     - 28.619
-   * - switch
-     - same
-     - ``switch_ns``
-     - 4.452
+     - routed netlists of the top (before its ECO) and of the ECO'd lane
+     - shortest phase 444.444 ps (the high phase of ``pll_a``), ``rate_sel`` 28.626 ns after the
+       strobe, new clock 4.441 ns later, core resets met every phase of both switches
+     - pass
    * - scan shift
-     - lane, placed database
-     - ``moorhen_lane_scan_flops``
-     - 3850 flops on 8 chains of 481 and 482 flops
-   * - scan shift
-     - top
-     - none
-     - not run, the top flow has not stitched its chains yet
+     - routed netlists of both levels
+     - lane 3,860 flops on 8 chains of 482 and 483 flops, top 18,387 flops on 40 chains of 368 to
+       483 flops
+     - pass
 
 Faults
 ------
@@ -536,41 +529,32 @@ Results
      - figures
      - result
    * - clock targets
-     - lane, ``5_1_grt``, parasitics from the global route
-     - insertion 311.6 ps, skew 35.0 ps, port offset 13.6 ps, all at ``FULL`` slow, with the
-       synchronisers and the ring 21 to 52 ps ahead of the mean
+     - lane, ``6_final`` of the ECO with its SPEF
+     - insertion 302.6 ps, skew 35.3 ps, port offset 16.8 ps, all at ``FULL`` slow, with the
+       synchronisers and the ring 35 to 45 ps ahead of the mean
      - pass
    * - clock targets
-     - lane, ``6_final`` with its SPEF
-     - insertion 290.4 ps, skew 30.5 ps, port offset 10.7 ps
-     - fails, 10 clock nets only partly annotated (see below)
-   * - clock targets
-     - top
-     - none
-     - fails, no database after the clock tree
+     - top, ``6_final`` of the ECO with its SPEF
+     - core skew 135.8 ps at ``FULL`` slow (379.0 to 514.7 ps from the port) and 82.0 ps at fast,
+       skew to the lane port registers 160.7 ps, lane pins of one clock 173.9 to 241.8 ps
+     - fails
    * - targets
-     - lane, ``6_final``
-     - outline 98.943 x 50.552 um (1.957), starting utilisation 62.09%, SLVT 1.40%, signal wiring
+     - lane, ``6_final`` of the ECO
+     - outline 98.943 x 50.552 um (1.957), starting utilisation 62.09%, SLVT 1.37%, signal wiring
        on M1 to M6
      - pass
    * - targets
-     - top, ``3_place``
-     - channels 5.985 um between lanes, 8.038 um over the lanes, 9.960 um between banks,
-       78.248 um of placement area between bank pairs, SLVT 0%
-     - fails, routing layers unchecked until the top is routed
-   * - targets
-     - block, lane ``6_final`` four times and top ``3_place``
-     - SLVT 1.16% of 103,907 cells
+     - top, ``6_final`` of the ECO
+     - channels 5.985 um between lanes, 8.038 um over the lanes, 9.960 um between banks, SLVT
+       1.98%, signal wiring up to M7
      - pass
    * - flat timing
-     - both levels
-     - none
-     - fails, no final netlist or parasitics of the top
-
-The lane's final netlist gives ten clock balance nets the names of the buffers that drive them
-(``clock_balance1145`` is both). The SPEF reader takes their nodes for pins of the buffers, drops
-263 of them and leaves the ten nets partly annotated, so the lane's clock figures rest on incomplete
-parasitics and the check fails until the nets are renamed.
+     - both levels, with sign-off's netlists and parasitics
+     - setup WNS +30.1 ps (``FULL`` slow); hold -90.0 ps at ``FULL`` fast and -44.6 ps at slow on 4
+       endpoints inside the lanes, from the lockup latch after the ``pll_b`` synchronisers into a
+       ring register's scan input; every path between the levels met, with 20.2 ps of hold at
+       worst (lane to top)
+     - fails
 
 Faults
 ------

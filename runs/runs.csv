@@ -20,3 +20,6 @@ top_cts,moorhen_hdr,cts,1.0,0,10.0,,,,,flow view after repair; 42 balance and 55
 top_grt,moorhen_hdr,grt,-9.0,-16.3,-57.6,0,,2681.9,18479,FULL at SS one corner a session; REDUCED +244.7; FULL hold at FF -86.9; readout feedthrough hold -19 to -42
 lane_backend_3,moorhen_lane,route,128.7,0,4.5,0,0,3377.4,21729,lane from the committed scripts; 46 balance buffers; GRT 0 overflow; route 36 min; SHIFT hold -1.4 at FF before the ECO; one hold buffer and a full reroute
 lane_signoff_2,moorhen_lane,signoff,128.7,0,4.5,0,0,3377.4,21729,SIGNOFF PASS; 27 checks; IR drop 0.452%; after lockup latches were allowed and crossing names followed the netlist
+top_backend_2,moorhen_hdr,route,-4.9,-45.2,10.0,0,0,,,first routed top on the routed lane's views; setup and hold from the global route; route 44.5 min clean; sign-off stopped on a balance buffer and net name clash; 6 open supply pins; hold -75.5 at FF on a scan lockup into the ring
+top_backend_3,moorhen_hdr,route,1.5,0,8.6,0,0,,,sign-off fixes; setup and hold from the global route; 88 far-sink clock buffers made core skew 135.6 ps; route 48 min clean; sign-off hold -16.3 ps at FF into u_lane0; IR drop 5.97%
+top_eco,moorhen_hdr,signoff,30.1,0,9.8,0,0,2895.2,20726,routed hold ECO (359 buffers) and full reroute; sign-off passes all but electrical (1 pin slew), clocks (port skew 51.2 ps, clock slew 79.2 ps) and ir (5.97%)
