@@ -267,7 +267,8 @@ pdngen's default via arrays break the deck's V6 spacing between M6 and M7 and th
 between M8 and M9, so those connections get a cut pitch of 0.078 and 0.114 um. The lanes join the
 grid through a macro grid that only connects their M6 pins to M7 at the same cut pitch. Each SRAM's
 M4 supply rails are joined by the M5 straps that cross it. The top has 2% of the 3% drop, with
-1.5 mW for each SRAM. The drop run at the floorplan that checks this share has not been run yet.
+1.5 mW for each SRAM. The drop run at the floorplan that checks this share has not been run, and
+the routed top drops 5.97% (run ``top_eco``).
 
 Clock plan
 ==========
@@ -282,6 +283,24 @@ balanced to the arrival at the lane port registers. Skew targets are 80 ps insid
 100 ps between top flops and lane port registers. The SRAM clock pins (``wclk``, ``rclk``) lie on the
 facing edges of each pair, 31.7 and 31.8 um above the bottom of the SRAM row, and are hung on the
 register tree after clock tree synthesis on an earlier tap.
+
+At both levels every clock port drives one buffer at its pin. The clocking cells are dont_touch,
+so the tree setup lifts dont_touch while it adds these buffers and connects the cells' supplies.
+At the top, the lane pins of each clock hang on a trunk buffer of their own behind the port
+buffer. The top's tree stage then gives every clock leaf sink more than 35 um from its leaf buffer
+a buffer beside it, balances the pass-gated core branch against the ungated one, and brings the
+top's core, ring and synchroniser trees to the lane port registers. The lane's insertion delay
+from its pin is read from the routed lane's own clock report (``lane_clock_report.tcl``).
+
+Routed ECO
+==========
+
+Each level ends in a flow variant ``eco``, which repairs hold on the routed database with its
+extracted parasitics at both corners, legalises only the new cells, removes every signal wire and
+routes the level again on its global routes, then runs the flow's final report and GDS stages.
+The lane's ECO (``lane_eco.tcl``) reads the ``SHIFT`` constraints. The top's (``hdr_eco.tcl``)
+reads the flow constraints and adds the shift budgets of the ring and timing-generator inputs. The
+views, sign-off, own checks and hand-off read the ``eco`` variant of each level.
 
 Scan chains
 ===========
