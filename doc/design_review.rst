@@ -156,7 +156,8 @@ Review of release 1.0 as handed off
 ===================================
 
 Release 1.0 was read as a hand-off, and ``make signoff`` was run once from a clean checkout into an
-empty build folder. It did not pass. Release 1.0.1 changes no RTL.
+empty build folder. It did not pass. Release 1.0.1 changes no RTL. H7 to H9 were found in
+the comparison of the release's build with builds from other checkouts, and are open.
 
 .. list-table::
    :header-rows: 1
@@ -214,3 +215,34 @@ empty build folder. It did not pass. Release 1.0.1 changes no RTL.
      - The hand-off SDCs of ``FULL`` and ``REDUCED`` carry the disable with its reason, and the
        integration notes and constraints say so.
      - ``make handoff``, and ``flat_timing.py``
+   * - H7
+     - The top's power grid depended on the checkout path of the lane views: the M7 strap that
+       the grid generator added in the channel between ``u_lane0`` and ``u_lane1`` stood at
+       x = 109.136 um for one path and 108.816 um for another, with equal inputs, and the top then
+       differed from placement on.
+     - serious
+     - Tried: an M7 pair in each of the three lane channels at the lane pitch, so that the
+       generator adds none there. Both builds with it (``top_backend_6`` and ``grid_fix_clean``,
+       from two checkout paths) gave equal results at every stage but global route (H8), but
+       the top missed sign-off's port skew (H9), so the change was taken out again. Open.
+     - stage hashes and sign-off of ``grid_fix_clean`` in ``runs/top_power_grid_repeat.rst``
+   * - H8
+     - At eight threads the global route stage of the top writes a different database from one
+       tree database in every run: the lists of instance pins that share a pin access point hold
+       a pin once more or less. Placement, guides and chosen access points are equal.
+     - minor
+     - None in the flow. The detailed route stage wrote the same database from two of them, and
+       every later result was equal. At one thread the stage repeats.
+     - three runs at eight threads and two at one thread from one tree database, in
+       ``runs/top_power_grid_repeat.rst``
+   * - H9
+     - The leaf spread rule of the tree counts the tree builder's dummy loads (``clkload*``) as
+       branches, so registers on a leaf net with a dummy load get a leaf buffer of their own and
+       hang one buffer (about 26 ps) below their neighbours. In ``grid_fix_clean`` 6 of 341 port
+       registers ended 45.2 ps from their mean (limit 44.4 ps).
+     - serious
+     - None on main. A trial that no longer counts dummy loads as branches left one branch net
+       of 28 and cut the latest register arrival at the tree stage from 489.2 to 471.3 ps; it
+       was not routed.
+     - sign-off ``clocks`` (``port_skew``) in ``grid_fix_clean``, in
+       ``runs/top_power_grid_repeat.rst``

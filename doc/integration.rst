@@ -463,7 +463,9 @@ Known limitations
   because of the delay on ``pll_b``.
 - The top's power grid depends on the path of the checkout that builds it: the M7 strap that the
   grid generator adds in the channel between ``u_lane0`` and ``u_lane1`` lands 0.32 um apart for two
-  paths, and the top then differs from placement on. Both tops built so far are signed off. The
-  hand-off views are those of ``release_1_0_1``.
+  paths, and the top then differs from placement on. Both tops built so far from the committed
+  scripts are signed off. The hand-off views are those of ``release_1_0_1``. A fix of the grid
+  gave a top that repeats across paths but misses the port skew limit by 0.8 ps, for a cause in
+  the tree's leaf spread rule, and is not taken (``runs/top_power_grid_repeat.rst``).
 - Stopping ``pll_a`` has not been simulated. Stopping ``pll_b`` has.
 - The three SPEF files of a level are extracted with the kit's one rules set and are equal.

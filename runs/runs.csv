@@ -22,12 +22,12 @@ lane_backend_3,moorhen_lane,route,128.7,0,4.5,0,0,3377.4,21729,lane from the com
 lane_signoff_2,moorhen_lane,signoff,128.7,0,4.5,0,0,3377.4,21729,SIGNOFF PASS; 27 checks; IR drop 0.452%; after lockup latches were allowed and crossing names followed the netlist
 top_backend_2,moorhen_hdr,route,-4.9,-45.2,10.0,0,0,,,first routed top on the routed lane's views; setup and hold from the global route; route 44.5 min clean; sign-off stopped on a balance buffer and net name clash; 6 open supply pins; hold -75.5 at FF on a scan lockup into the ring
 top_backend_3,moorhen_hdr,route,1.5,0,8.6,0,0,,,sign-off fixes; setup and hold from the global route; 88 far-sink clock buffers made core skew 135.6 ps; route 48 min clean; sign-off hold -16.3 ps at FF into u_lane0; IR drop 5.97%
-top_eco,moorhen_hdr,signoff,30.1,0,9.8,0,0,2895.2,20726,routed hold ECO (359 buffers) and full reroute; sign-off passes all but electrical (1 pin slew), clocks (port skew 51.2 ps, clock slew 79.2 ps) and ir (5.97%)
+top_eco,moorhen_hdr,signoff,30.1,0,9.8,0,0,2895.2,20726,"routed hold ECO (359 buffers) and full reroute; sign-off passes all but electrical (1 pin slew), clocks (port skew 51.2 ps, clock slew 79.2 ps) and ir (5.97%)"
 lane_signoff_3,moorhen_lane,signoff,128.7,0,4.5,0,0,3377.4,21729,SIGNOFF PASS again on the same ECO'd lane with the outline goals of the lock: die 5001.8 um2 (at most 5050) and core aspect 2.0022 (1.9 to 2.1)
 top_cts_long_edges,moorhen_hdr,grt,0.8,0,10.0,0,,,,designed trunks without repeaters; trunk edges of 105 um reached 168 ps of clock slew at TT on the global routes; stopped in detailed route
 top_backend_4,moorhen_hdr,route,0.7,0,14.9,0,0,2963.3,21023,new grid (drop estimate 1.24% / 1.57% placed) and trunks with repeaters; CTS skew 42.4 ps; GRT 0 overflow; route 46 min clean; ECO 41 hold buffers and full reroute 43 min clean
 top_signoff_4,moorhen_hdr,signoff,18.8,0,4.9,0,0,2963.3,21023,SIGNOFF PASS; 29 checks; IR 1.65% VDD and 1.996% VSS with the lanes counted; clock slew 53.2 ps; power 100.3 mW
-release_1_0,both,release,18.8,0,4.5,0,0,,,signoff --release: SIGNOFF PASS moorhen_lane (28 checks) and moorhen_hdr (30 checks, record within 2%)
+release_1_0,both,release,18.8,0,4.5,0,0,,,"signoff --release: SIGNOFF PASS moorhen_lane (28 checks) and moorhen_hdr (30 checks, record within 2%)"
 make_build_1_0,moorhen_hdr,signoff,16.3,0,7.0,,,,,make signoff of release 1.0 from an empty build folder after working round two make faults (3_place.sdc never made; stamp dates re-ran synthesis); lane identical to lane_signoff_3; SIGNOFF FAIL on clocks: 82.056 ps clock slew at TT on 6 u_stats/read_q pins
 top_backend_5,moorhen_hdr,grt,5.8,0,11.5,0,,,,committed scripts in a folder of its own; leaf spread to 24 um (16 leaves split; 70 leaf buffers) and the clock gate beside the mux; clock slew at TT 45.3 ps on the global routes; own clock check skew 76.6 ps and insertion 598.7 ps there
 top_backend_5,moorhen_hdr,route,12.6,0,6.2,0,0,2987.8,21193,routed in 58 min on eight threads beside the release run; before the hold ECO: clock slew at TT 39.8 ps (29.9 ps on a register); skew 68.5 ps; top to lane 85.6 ps; insertion 558.2 ps in REDUCED; wire length 210488 um
@@ -36,3 +36,10 @@ top_signoff_5,moorhen_hdr,signoff,10.1,0,10.3,0,0,2988.1,21197,SIGNOFF PASS (30 
 release_1_0_1,moorhen_lane,signoff,128.7,0,4.5,0,0,3377.4,21729,make signoff from a clean clone of 0195809 into an empty build folder: lane rebuilt byte for byte as in release 1.0; SIGNOFF PASS (27 checks)
 release_1_0_1,moorhen_hdr,signoff,16.8,0,10.7,0,0,2971.5,20975,same run: SIGNOFF PASS (29 checks); clock slew 29.8 ps at TT; skew 71.8 ps; insertion 559.9 ps; IR 1.57% / 1.938%; every own check passed; make handoff passed after it
 release_1_0_1,both,release,16.8,0,4.5,0,0,,,signoff --release on the databases of the release run: SIGNOFF PASS moorhen_lane (28 checks) and moorhen_hdr (30 checks; record within 2%)
+top_backend_6,moorhen_hdr,eco,,,,0,,,,make top-route in the working checkout with M7 straps in the lane channels (5d4ab86) on a copy of the release_1_0_1 lane; every stage hash equal to grid_fix_clean but 5_1_grt; final odb netlist and DEF byte-equal
+grid_fix_clean,moorhen_lane,signoff,128.7,0,4.5,0,0,3377.4,21729,make signoff from a clean clone of 5d4ab86 into an empty build folder: lane equal to release_1_0_1 at every stage; SIGNOFF PASS (27 checks)
+grid_fix_clean,moorhen_hdr,signoff,4.9,0,11.1,0,0,2975.4,21021,same run: SIGNOFF FAIL (28 passed; clocks: port_skew FULL SS 45.2 ps against 44.4 on 6 of 341 port registers behind leaf split buffers); slew 30.7 ps; IR 1.965%; every own check and make handoff passed; straps taken out again (1ef8d35)
+grt_a,moorhen_hdr,grt,,,,0,,,,global route stage again from the tree database of top_backend_6 at 8 threads: a third database hash (6463dcbb); top_backend_6 884b402a and grid_fix_clean b3302690
+grt_b,moorhen_hdr,grt,,,,0,,,,same at 1 thread: 10ec8956 in 21 min 44 s
+grt_c,moorhen_hdr,grt,,,,0,,,,same at 1 thread in another folder: 10ec8956 again in 21 min 56 s
+leaf_trial,moorhen_hdr,cts,-7.1,,14.1,,,,,scratch tree stage from the grid_fix_clean placement with dummy loads not counted as branches: 1 branch net of 28; latest register arrival 471.3 ps against 489.2 (FULL SS; placement parasitics); not on main

@@ -61,7 +61,7 @@ The top that make builds is therefore the same for every build from one checkout
 across paths. Both builds were routed and signed off: ``release_1_0_1`` from the clean clone, and
 ``top_backend_5`` from the working checkout, whose sign-off (``top_signoff_5``, not recorded in
 ``runs/signoff.csv``) ended in SIGNOFF PASS with 30 checks, setup +10.1 ps at SS in ``FULL``, hold
-+10.3 ps at FF, 30.8 ps of clock slew at TT and a drop of 1.94%. The cause is not removed in this release.
++10.3 ps at FF, 30.8 ps of clock slew at TT and a drop of 1.94%. The cause was not removed in release 1.0.1.
 
 A trial of a fix, run on the power grid stage only, gave the top's grid its own M7 straps at the
 lane pitch over the three lane channels, in a second strap line of the top grid:
@@ -73,5 +73,190 @@ lane pitch over the three lane channels, in a second strap line of the top grid:
 
 The straps then stand at x = 109.120, 214.048 and 318.976 um (and their pairs at 108.480, 213.408
 and 318.336 um) over the whole height, the generator adds none in those channels, and the power
-grid stage gave the same database (``10d6b8f1``) from both paths of the lane views. The change
-needs a rebuild of the top from its floorplan and a new sign-off before it can be taken.
+grid stage gave the same database (``10d6b8f1``) from both paths of the lane views.
+
+The fix, built from two paths
+=============================
+
+The strap line was taken into ``flow/scripts/hdr_pdn.tcl`` (commit 5d4ab86), and the top was built
+twice from it at eight threads a stage:
+
+- ``top_backend_6``: ``make top-route`` in the working checkout at ``/work/main``. Its lane
+  folder was a copy of the lane folder of ``release_1_0_1``, whose databases, netlist and views
+  are byte for byte those of every lane build since release 1.0, so the make rebuilt only the
+  top, from its floorplan.
+- ``grid_fix_clean``: ``make signoff`` and then ``make handoff`` in a clean clone of 5d4ab86 at
+  ``/work/rel102`` into an empty build folder, which built the lane and the top from nothing
+  (start 2026-12-26T20:27:43Z, ``make signoff`` ended 2026-12-27T00:16:57Z).
+
+The lane of ``grid_fix_clean`` gave the same hash as that of ``release_1_0_1`` at every stage, a
+third checkout path. The top's stage hashes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``top_backend_6``
+     - ``grid_fix_clean``
+   * - ``1_synth``
+     - ``3ce63eef``
+     - ``3ce63eef``
+   * - ``2_1_floorplan``, ``2_2_floorplan_macro``, ``2_3_floorplan_tapcell``
+     - ``eb8cb635``, ``4a8a3aaa``, ``a8583251``
+     - equal
+   * - ``2_4_floorplan_pdn``
+     - ``10d6b8f1``
+     - ``10d6b8f1``
+   * - ``3_1`` to ``3_5`` (placement)
+     - ``a019be9e``, ``ac954edd``, ``d9df1511``, ``85d647b1``, ``f7eac878``
+     - equal
+   * - ``4_1_cts``
+     - ``5fd8ad6b``
+     - ``5fd8ad6b``
+   * - ``5_1_grt``
+     - ``884b402a``
+     - ``b3302690``
+   * - ``5_2_route``
+     - ``bf7ca320``
+     - ``bf7ca320``
+   * - ``5_3_fillcell``, ``6_1_fill``
+     - ``e8d84806``
+     - ``e8d84806``
+
+The results of the hold ECO (variant ``eco``) were compared as files: ``6_final.odb``,
+``6_1_fill.odb``, ``6_final.v`` and ``6_final.def`` are byte for byte equal; ``6_final.spef``
+differs only in its ``*DATE`` line; ``6_final.gds`` differs in 1,230 bytes of record dates,
+and KLayout's layout compare found the two layouts equal (205 cells each).
+
+The global route stage
+----------------------
+
+The one stage that differs, ``5_1_grt``, was looked at in both databases. The DEF written from
+each, every route guide, and the preferred pin access point of every instance pin are equal. The
+two files part in the lists that the database keeps, for each pin access point, of the instance
+pins that use it: in one, the input of ``u_output/place2822`` (a ``BUFx5_ASAP7_75t_L``) stands
+four times in such a list, and in the other five times, with similar cases elsewhere.
+The detailed router builds its own pin access data, and from both databases it wrote the same
+``5_2_route`` database.
+
+The stage was then run again from the tree database of ``top_backend_6``, in scratch folders of
+the working checkout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - threads
+     - ``5_1_grt``
+     - time
+   * - ``top_backend_6``
+     - 8
+     - ``884b402a``
+     - 7 min 30 s
+   * - ``grid_fix_clean``, other path
+     - 8
+     - ``b3302690``
+     - 6 min 43 s
+   * - ``grt_a``, same path as ``top_backend_6``
+     - 8
+     - ``6463dcbb``
+     - 7 min 33 s
+   * - ``grt_b`` and ``grt_c``
+     - 1
+     - ``10ec8956`` each
+     - 21 min 44 s and 21 min 56 s
+
+At eight threads the stage gave a new database in each run, also from one path; at one thread it
+repeated. The difference follows the order of the threads that fill the pin access lists, not the
+checkout path. It does not reach the routed design: the detailed router gave the same database
+from two of these, and every later result is equal. No change to the flow is made for it; a
+single-thread pin access step in this stage would make it repeat, at a cost that was not
+measured on the stage alone.
+
+Sign-off of the build with the channel straps
+---------------------------------------------
+
+In ``grid_fix_clean``, ``make signoff`` ran every step and failed on one: the top's sign-off
+ended in ``SIGNOFF FAIL moorhen_hdr (not signed off): 28 passed; failed: clocks``. The lane
+signed off as before (27 checks, the same databases as release 1.0.1), and every own check
+passed: the handshake proofs, the bound properties, four-state, switch and scan simulations,
+clock targets, size targets, flat timing and the rebuild check. ``make handoff`` then passed.
+The failing item:
+
+.. code-block:: text
+
+   FAIL  clocks       20 of 21 items passed, 606 s
+           fail port_skew/FULL/SS/pll_a: 0.045243 ns (at most 0.044444),
+           u_output/phase_q[72]$_DFF_P_/CLK at 0.4619, mean 0.4166; 6 of 341 port registers over
+
+Its other figures against release 1.0.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top figure
+     - ``release_1_0_1``
+     - ``grid_fix_clean``
+   * - setup WNS ``FULL`` SS / TT / FF
+     - +16.8 / +124.5 / +169.7 ps
+     - +4.9 / +147.9 / +199.7 ps
+   * - hold WNS SS / TT / FF, every mode
+     - +23.3 / +20.2 / +10.7 ps
+     - +30.8 / +22.6 / +11.1 ps
+   * - port registers from their mean, ``FULL`` SS (limit 44.4 ps)
+     - 33.9 ps (``u_output/phase_q[77]``)
+     - 45.2 ps (``u_output/phase_q[72]``)
+   * - clock slew at TT (limit 60 ps)
+     - 29.8 ps
+     - 30.7 ps
+   * - static drop, worse rail (share 2%)
+     - 1.938%
+     - 1.965%
+   * - placed cells, wire length
+     - 20,975, 210,557 um
+     - 21,021, 210,284 um
+
+The late port registers hang one buffer lower than their neighbours. The path of the worst runs
+``clkbuf_leaf_30_core_trunk0_leaf1_net3206`` (``BUFx8``, 466.4 ps) and then
+``leaf_split_buffer48`` (``BUFx8``, 26.1 ps more) to the register. The leaf net of
+``clkbuf_leaf_30`` drives registers and ``clkload17``, a dummy load that the tree builder adds
+for balance and whose output drives nothing. The leaf spread rule of ``hdr_cts_repair.tcl``
+counts every other input on a register net as a branch, so it took that net for a branch net
+and hung all its registers on leaf buffers of their own, one level below the leaves
+(``runs/top_clock_leaves.rst``). In this build 82 of the 338 registers of ``u_output`` stand
+behind such buffers, and 28 register nets were treated as branch nets. Which nets carry a
+dummy load follows the placement, so the same rule passed in ``release_1_0_1`` and missed here.
+
+The strap line was therefore taken out again (commit 1ef8d35). The flow on main builds the top
+of ``release_1_0_1`` from that checkout path, and the top's dependence on the path stays open.
+
+A trial of the next fix
+-----------------------
+
+A scratch copy of the scripts with the straps and with dummy loads no longer counted as
+branches (an input whose output net has no other pin) built the tree again from the placed
+database of ``grid_fix_clean``. Only one register net was then treated as a branch net, 22
+leaf nets were split and 43 leaf buffers added (28, 16 and 70 before). Clock arrivals at the
+slow corner in ``FULL`` on the tree database, with placement parasitics and the same
+measurement script for both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree database
+     - mean of 2,864 registers
+     - latest register
+     - latest ``u_output`` register
+   * - ``grid_fix_clean``
+     - 448.3 ps
+     - 489.2 ps
+     - 474.7 ps (``phase_q[72]``)
+   * - trial
+     - 449.7 ps
+     - 471.3 ps
+     - 468.9 ps (``flags_q[3]``)
+
+The same measurement on the routed ``grid_fix_clean`` gave 495.0 ps for ``phase_q[72]`` against
+a mean of 447.1 ps, so routing widened the spread by about 20 ps there. The trial's setup slack
+after the tree stage was -7.1 ps, against +6.1 ps in ``grid_fix_clean``, before the repair at
+global route. It was not routed or signed off, and is not on main.

@@ -30,8 +30,15 @@ proofs (`make formal`) and the testbench with the bound handshake properties
 Open: the top's power grid depends on the checkout path. The M7 strap that the grid generator
 adds in the channel between `u_lane0` and `u_lane1` lands 0.32 um apart for two paths of the lane
 views, with equal inputs, so a build from another path gives another top. The one built in
-the working checkout (`top_backend_5`) also ends in SIGNOFF PASS (`top_signoff_5`, 30 checks),
-and a fix is known but not yet built (`runs/top_power_grid_repeat.rst`).
+the working checkout (`top_backend_5`) also ends in SIGNOFF PASS (`top_signoff_5`, 30 checks).
+A fix, M7 straps of the top's own in the three lane channels, was built twice from two checkout
+paths (`top_backend_6`, and `grid_fix_clean`: `make signoff` and `make handoff` from a clean
+clone). Both gave the same results at every stage but global route, whose database differs
+from run to run at eight threads without reaching the routed design. That top missed sign-off's
+port skew by 0.8 ps (45.2 ps, limit 44.4, 6 of 341 port registers), because the tree's leaf
+spread rule hangs registers beside a dummy load one buffer lower, so the fix was taken out
+again and main builds the top of release 1.0.1. A trial of the tree rule is recorded but not
+routed (`runs/top_power_grid_repeat.rst`, review items H7 to H9 in `doc/design_review.rst`).
 
 The RTL is frozen at commit 3d6d342. `rtl/` has not changed since 1b301cd, and the later bench
 changes only add scenarios. A later RTL change needs a reason from a report, a review or a
