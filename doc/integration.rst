@@ -155,11 +155,11 @@ with the workload's activity, at 0.70 V.
      - run
    * - block (top with four lanes)
      - 100.5 mW, 143 mA
-     - about 80.7 mW, 115 mA
-     - ``release_1_0_1``; ``REDUCED`` on ``top_signoff_4``, as below
+     - about 80.8 mW, 115 mA
+     - ``release_1_0_1``; ``REDUCED`` from ``power_reduced_1_0_1``, as below
    * - top cells and SRAMs
      - 68.0 mW, 97.1 mA
-     - 50.4 mW, 72.0 mA
+     - 50.5 mW, 72.1 mA
      - the block less four lanes
    * - one lane
      - 8.13 mW, 11.6 mA
@@ -180,8 +180,9 @@ sign-off's power check with ``signoff/moorhen_hdr_reduced.toml`` and
 ``signoff/moorhen_lane_reduced.toml`` on the same databases. Both run the bench's
 ``test=workload_reduced``, which switches to ``pll_b`` at the strobe of a short ``FULL`` frame and
 then runs the bursts of ``test=workload`` in ``REDUCED``, and count power from 2.7 us, after the
-switch. The top's run counts each lane at its ``FULL`` power (82.9 mW in all), so the block's
-``REDUCED`` figure takes the top's own 50.4 mW and four lanes at the 7.57 mW of the lane's own
+switch. The top's run on the databases of ``release_1_0_1`` (run ``power_reduced_1_0_1``)
+counts each lane at its ``FULL`` power (83.0 mW in all), so the block's
+``REDUCED`` figure takes the top's own 50.5 mW and four lanes at the 7.57 mW of the lane's own
 ``REDUCED`` run.
 
 Clocks

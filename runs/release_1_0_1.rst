@@ -155,5 +155,9 @@ paths at every stage.
 Not run
 =======
 
-The ``REDUCED`` power configurations (``signoff/*_reduced.toml``) were not run on this build, so
-the ``REDUCED`` power of release 1.0 (about 80.7 mW) stands unrepeated.
+The ``REDUCED`` power configurations (``signoff/*_reduced.toml``) were not run as part of this
+run. The top's was run later on its databases, as ``power_reduced_1_0_1``
+(``signoff run signoff/moorhen_hdr_reduced.toml --only power``): 83.012 mW with each lane at its
+``FULL`` 8.128 mW, so 50.5 mW in the top and about 80.8 mW for the block with four lanes at the
+7.57 mW of the lane's own ``REDUCED`` run (release 1.0: 50.4 and 80.7 mW). The lane's databases
+are those of release 1.0, so its ``REDUCED`` run was not repeated. All are estimates.

@@ -83,14 +83,14 @@ twice from it at eight threads a stage:
 
 - ``top_backend_6``: ``make top-route`` in the working checkout at ``/work/main``. Its lane
   folder was a copy of the lane folder of ``release_1_0_1``, whose databases, netlist and views
-  are byte for byte those of every lane build since release 1.0, so the make rebuilt only the
-  top, from its floorplan.
+  are byte for byte those of release 1.0, so the make rebuilt only the top, from its floorplan.
 - ``grid_fix_clean``: ``make signoff`` and then ``make handoff`` in a clean clone of 5d4ab86 at
   ``/work/rel102`` into an empty build folder, which built the lane and the top from nothing
   (start 2026-12-26T20:27:43Z, ``make signoff`` ended 2026-12-27T00:16:57Z).
 
-The lane of ``grid_fix_clean`` gave the same hash as that of ``release_1_0_1`` at every stage, a
-third checkout path. The top's stage hashes:
+The lane of ``grid_fix_clean``, from a third checkout path, gave the same hash as that of
+``release_1_0_1`` at every stage, and the same final database, netlist, DEF, abstract and three
+timing views of its hold ECO. The top's stage hashes:
 
 .. list-table::
    :header-rows: 1
@@ -259,4 +259,8 @@ measurement script for both:
 The same measurement on the routed ``grid_fix_clean`` gave 495.0 ps for ``phase_q[72]`` against
 a mean of 447.1 ps, so routing widened the spread by about 20 ps there. The trial's setup slack
 after the tree stage was -7.1 ps, against +6.1 ps in ``grid_fix_clean``, before the repair at
-global route. It was not routed or signed off, and is not on main.
+global route. Its global route stage (scratch, eight threads) ended with no overflow, setup
++1.5 ps and hold +15.0 ps after repair, against +3.0 and +15.0 ps in ``grid_fix_clean``, with 609
+hold buffers against 379. Before that repair the worst setup path ran into
+``u_output/phase_q[62]`` at -24.2 ps, against -22.7 ps into ``u_output/phase_q[75]``. It was not
+routed or signed off, and is not on main.

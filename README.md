@@ -74,7 +74,7 @@ parasitics.
 | top DRC, LVS, routing | clean | 0 DRC, LVS by metal trace, 0 router violations, global route 0 overflow | `release_1_0_1` |
 | top static IR drop | 2% | 1.57% on VDD, 1.938% on VSS, with the lanes' current, sources on the M9 straps under the bumps; lane and top together 2.02% and 2.37% of the 3% | `release_1_0_1` |
 | top outline and cells | at most 45,400 um2, channels at most 10 um | 427.95 x 105.03 um (44,947.6 um2); 20,975 placed cells besides the lanes and SRAMs, 17,296 at synthesis; SLVT 2.26% | `release_1_0_1`, `targets.py` |
-| power, TT, workload | none | `FULL` 100.5 mW for the block (8.13 mW a lane); `REDUCED` about 80.7 mW on release 1.0 (50.4 mW in the top, 7.57 mW a lane), not run again | `release_1_0_1`; `signoff/*_reduced.toml` on `top_signoff_4` (estimate, SRAM typical model) |
+| power, TT, workload | none | `FULL` 100.5 mW for the block (8.13 mW a lane); `REDUCED` about 80.8 mW (50.5 mW in the top, 7.57 mW a lane) | `release_1_0_1`; `signoff/*_reduced.toml` on its databases (`power_reduced_1_0_1`) and on the lane of `lane_signoff_3`, equal to it (estimate, SRAM typical model) |
 | size | about 22,000 cells a lane, 98,000 in all | 21,729 placed cells a lane, 20,975 in the top besides the lanes and SRAMs, 107,891 in all, at `BLEND_BITS` 10 | `release_1_0_1` |
 | top channels | at most 10 um | at most 9.960 um | `targets.py` on the routed top (`release_1_0_1`) |
 | routing layers | lane M1 to M6, top to M7 | lane signal wires up to M6, top up to M7 | `targets.py` |
