@@ -242,7 +242,7 @@ the comparison of the release's build with builds from other checkouts, and are 
        registers ended 45.2 ps from their mean (limit 44.4 ps).
      - serious
      - None on main. A trial that no longer counts dummy loads as branches left one branch net
-       of 28 and cut the latest register arrival at the tree stage from 489.2 to 471.3 ps; it
-       was not routed.
+       of 28, and on its routed database, before any hold ECO, sign-off's clock check passed
+       with 23.0 ps of port skew. Its full sign-off has not been run.
      - sign-off ``clocks`` (``port_skew``) in ``grid_fix_clean``, in
        ``runs/top_power_grid_repeat.rst``

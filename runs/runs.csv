@@ -45,3 +45,4 @@ grt_c,moorhen_hdr,grt,,,,0,,,,same at 1 thread in another folder: 10ec8956 again
 leaf_trial,moorhen_hdr,cts,-7.1,,14.1,,,,,scratch tree stage from the grid_fix_clean placement with dummy loads not counted as branches: 1 branch net of 28; latest register arrival 471.3 ps against 489.2 (FULL SS; placement parasitics); not on main
 power_reduced_1_0_1,moorhen_hdr,power,,,,,,,,signoff/moorhen_hdr_reduced.toml --only power on the databases of release_1_0_1: 83.012 mW with lanes at FULL power; top 50.5 mW; block about 80.8 mW with the lane's own REDUCED 7.57 mW (estimate)
 leaf_trial_grt,moorhen_hdr,grt,1.5,0,15.0,0,,,,global route of leaf_trial (scratch; 8 threads): setup +1.5 ps and hold +15.0 ps after repair; 609 hold buffers against 379 in grid_fix_clean; not on main
+leaf_trial_route,moorhen_hdr,signoff,,,,0,,,,leaf_trial routed with the channel straps (scratch; no hold ECO); signoff --only clocks PASS (21 of 21): port skew FULL SS 23.0 ps against 44.4; clock slew 29.7 ps at TT; no other check run; not on main

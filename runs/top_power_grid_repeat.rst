@@ -262,5 +262,20 @@ after the tree stage was -7.1 ps, against +6.1 ps in ``grid_fix_clean``, before 
 global route. Its global route stage (scratch, eight threads) ended with no overflow, setup
 +1.5 ps and hold +15.0 ps after repair, against +3.0 and +15.0 ps in ``grid_fix_clean``, with 609
 hold buffers against 379. Before that repair the worst setup path ran into
-``u_output/phase_q[62]`` at -24.2 ps, against -22.7 ps into ``u_output/phase_q[75]``. It was not
-routed or signed off, and is not on main.
+``u_output/phase_q[62]`` at -24.2 ps, against -22.7 ps into ``u_output/phase_q[75]``.
+
+The trial was then routed and taken through the flow's final report and GDS in its scratch
+folder, without the hold ECO, and sign-off's clock check alone was run on that routed database
+(``signoff run signoff/moorhen_hdr.toml --only clocks``, from a scratch checkout of the trial
+scripts whose ``eco`` results folder pointed at the routed base):
+
+.. code-block:: text
+
+   PASS  clocks       21 of 21 items passed, 286 s
+   port_skew/FULL/SS/pll_a 0.023005 ns (at most 0.044444), u_output/phase_q[71]$_DFF_P_/CLK at
+     0.4386, mean 0.4156; 0 of 341 port registers over
+   slew/FULL/TT 29.714 ps (at most 60), u_bank_amb3/forward_data_q[31]$_DFF_P_/CLK
+
+Port skew fell from 45.2 to 23.0 ps in ``FULL`` at SS. No other sign-off check was run on it:
+it has no hold ECO, setup and hold were not judged, and it is not on main. With the straps and
+this rule together, the top has still to be built by make, signed off in full and released.

@@ -37,8 +37,10 @@ clone). Both gave the same results at every stage but global route, whose databa
 from run to run at eight threads without reaching the routed design. That top missed sign-off's
 port skew by 0.8 ps (45.2 ps, limit 44.4, 6 of 341 port registers), because the tree's leaf
 spread rule hangs registers beside a dummy load one buffer lower, so the fix was taken out
-again and main builds the top of release 1.0.1. A trial of the tree rule is recorded but not
-routed (`runs/top_power_grid_repeat.rst`, review items H7 to H9 in `doc/design_review.rst`).
+again and main builds the top of release 1.0.1. A trial that corrects the tree rule, with the
+straps, passed sign-off's clock check on its routed database (port skew 23.0 ps) but has not
+had a full sign-off (`runs/top_power_grid_repeat.rst`, review items H7 to H9 in
+`doc/design_review.rst`).
 
 The RTL is frozen at commit 3d6d342. `rtl/` has not changed since 1b301cd, and the later bench
 changes only add scenarios. A later RTL change needs a reason from a report, a review or a
