@@ -253,7 +253,7 @@ lanes' M6 strap pins and the SRAMs, and M8 and M9, which carry no signals, sprea
    * - M7
      - 0.544
      - 10.752
-     - 2.688 over the lanes, 1.344 over the SRAMs
+     - 2.688 over the lanes, 1.344 over the SRAMs, a pair in each channel between the lanes
    * - M8
      - 1.8
      - 6.25
@@ -276,6 +276,12 @@ currents of sign-off's workload: about 97 mA on each rail, or about 6 mA for eac
 - The lanes take their current through their M6 strap pins, which carry it sideways between the
   top's M7 straps. Over the lanes the top routes no signals, so M7 stands at a quarter of the
   top's pitch there.
+- The top's M7 pitch leaves no strap in the 6 um channels between the lanes. The grid generator
+  then added one of its own in the first channel, at x = 109.136 um for one checkout path of the
+  lane views and 108.816 um for another, so the top differed from placement on between checkouts
+  (``runs/top_power_grid_repeat.rst``). A second M7 line of the top grid now puts a pair in each
+  channel at the lane pitch (x = 108.480/109.120, 213.408/214.048 and 318.336/318.976 um), and the
+  generator adds none there.
 
 pdngen's default via arrays break the deck's V6 spacing between M6 and M7 and the GDS wire check
 between M8 and M9, so those connections get a cut pitch of 0.078 and 0.114 um, in the macro grids
@@ -328,6 +334,11 @@ the tree builder works only below the taps.
   (``HDR_LEAF_SPAN``), each part on a leaf buffer of the same cell at its centre, and the
   registers of a branch net get a ``BUFx8`` leaf of their own. Every register then hangs one leaf
   below the branches, and no buffer is added beside a single sink.
+- The tree builder also hangs dummy loads (``clkload*``, a buffer whose output drives nothing)
+  on some nets to even out their load. These are no branches: counted as such, they took the
+  registers of 28 nets one leaf lower in a build with the channel straps, 26 ps later than their
+  neighbours, and the port registers' skew then missed sign-off by 0.8 ps
+  (``runs/top_power_grid_repeat.rst``). Which nets carry one follows the placement.
 
 After the tree the SRAMs are hung on their taps, and the taps are balanced to the latest one by
 buffers ahead of each tap's tree, against a target that stays fixed, until each is within

@@ -129,7 +129,8 @@ multiples of 50, in two rows at y = 27.515 and 77.515 um. The grid is built by `
    * - M7
      - vertical
      - 0.544
-     - 10.752; 2.688 over the lanes and 1.344 over the SRAMs
+     - 10.752; 2.688 over the lanes, 1.344 over the SRAMs and a pair in each channel between
+       the lanes
    * - M6, M5
      - horizontal, vertical
      - 0.288, 0.12

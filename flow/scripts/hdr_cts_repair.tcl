@@ -87,6 +87,19 @@ proc register_sink { iterm } {
     && ![string match ICG* [$master getName]] }]
 }
 
+# The tree builder's dummy loads (clkload*) only even out a net's load and drive nothing, so
+# they are no branch. Counted as one, they took a net's registers one leaf lower than their
+# neighbours, by the 26 ps of a BUFx8.
+proc dummy_load { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set net [$iterm getNet]
+      return [expr { $net eq "NULL" || [llength [$net getITerms]] <= 1 }]
+    }
+  }
+  return 0
+}
+
 proc sink_box { iterms } {
   set xs {}
   set ys {}
@@ -172,7 +185,7 @@ foreach net $tree_nets {
   foreach iterm [$net getITerms] {
     if { [register_sink $iterm] } {
       lappend sinks $iterm
-    } elseif { [$iterm isInputSignal] } {
+    } elseif { [$iterm isInputSignal] && ![dummy_load [$iterm getInst]] } {
       incr branches
     }
   }

@@ -14,6 +14,13 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.376 -offset 1.344
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.376 -offset 1.344
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.752 -offset 2.688
+# The top's M7 pitch leaves no strap in the 6 um channels between the lanes, where the grid
+# generator would add one of its own. Where it puts that strap depends on the order in which
+# it meets equal candidates, which changed with the checkout path of the lane views, so each
+# channel gets its pair here, at the lane pitch (x = 108.480/109.120, 213.408/214.048 and
+# 318.336/318.976 um), and the generator adds none.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 104.928 -offset 107.4 \
+  -number_of_straps 3
 
 # bump layers
 # M8 and M9 carry no signals, so they are filled with 1.8 um straps, under the 2 um maximum
