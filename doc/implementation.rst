@@ -377,6 +377,11 @@ stamp check and reaches the flow's own make.
 ``make signoff`` builds both levels once and runs its steps with ``make -k -j4``, so that the
 lane's sign-off runs beside the top's back end. Each stage of the flow runs alone, at
 ``NUM_CORES`` = 8, since detailed routing gives the same result only at a fixed thread count.
+The top's global route stage runs its pin access step in one thread (``hdr_grt_setup.tcl``): at
+eight threads the lists of pins that share an access point came out in the order in which the
+threads finished, so two runs from one tree database wrote different databases, though the
+access points, the route guides and every later stage were equal
+(``runs/top_power_grid_repeat.rst``).
 
 Routed ECO
 ==========

@@ -29,6 +29,9 @@ export HOLD_SLACK_MARGIN = 15
 export HDR_LANE_CLOCK_LOGS = $(subst /results/,/logs/,$(LANE_RESULTS))
 
 # routing
+# The stage's pin access runs in one thread, so that the global route database repeats
+# (hdr_grt_setup.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(MOORHEN_SCRIPTS)/hdr_grt_setup.tcl
 # Clock nets keep to M5 and above, whose resistance per um is at most 60% of M4's, so the trunks'
 # long edges keep their slew.
 export MIN_CLK_ROUTING_LAYER = M5
