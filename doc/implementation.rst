@@ -249,7 +249,8 @@ lanes' M6 strap pins and the SRAMs, and M8 and M9, which carry no signals, sprea
    * - M5, M6
      - 0.12, 0.288
      - 5.376
-     - as in the lane
+     - as in the lane, and an M5 pair at each row end beside an SRAM that has no strap within
+       1.5 um
    * - M7
      - 0.544
      - 10.752
@@ -282,6 +283,14 @@ currents of sign-off's workload: about 97 mA on each rail, or about 6 mA for eac
   (``runs/top_power_grid_repeat.rst``). A second M7 line of the top grid now puts a pair in each
   channel at the lane pitch (x = 108.480/109.120, 213.408/214.048 and 318.336/318.976 um), and the
   generator adds none there.
+- The grid generator cuts the top's M5 straps inside each SRAM's halo (1.08 um), so the rows
+  that end beside an SRAM were fed along their rails from the last strap outside it, up to 5 um
+  away. In a build with the channel straps and the dummy-load rule of the tree, a clock buffer
+  cluster at the row end west of ``u_bank_amp1`` reached 14.3 mV on ``VSS``, about 6 mV over its
+  surroundings, and sign-off's drop check failed at 2.049% (``runs/top_power_grid_repeat.rst``).
+  Where the last strap stands more than 1.5 um from a row end, the row end now gets an M5 pair
+  of its own, 0.15 um outside the halo, and the M6 straps reach it. Eleven of the sixteen row
+  ends get one.
 
 pdngen's default via arrays break the deck's V6 spacing between M6 and M7 and the GDS wire check
 between M8 and M9, so those connections get a cut pitch of 0.078 and 0.114 um, in the macro grids

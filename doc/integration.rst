@@ -134,7 +134,8 @@ multiples of 50, in two rows at y = 27.515 and 77.515 um. The grid is built by `
    * - M6, M5
      - horizontal, vertical
      - 0.288, 0.12
-     - 5.376; each SRAM has eight M5 pairs 0.576 um apart
+     - 5.376; each SRAM has eight M5 pairs 0.576 um apart, and eleven row ends beside the
+       SRAMs have an M5 pair of their own
    * - M2, M1
      - rails
      - 0.018

@@ -46,3 +46,5 @@ leaf_trial,moorhen_hdr,cts,-7.1,,14.1,,,,,scratch tree stage from the grid_fix_c
 power_reduced_1_0_1,moorhen_hdr,power,,,,,,,,signoff/moorhen_hdr_reduced.toml --only power on the databases of release_1_0_1: 83.012 mW with lanes at FULL power; top 50.5 mW; block about 80.8 mW with the lane's own REDUCED 7.57 mW (estimate)
 leaf_trial_grt,moorhen_hdr,grt,1.5,0,15.0,0,,,,global route of leaf_trial (scratch; 8 threads): setup +1.5 ps and hold +15.0 ps after repair; 609 hold buffers against 379 in grid_fix_clean; not on main
 leaf_trial_route,moorhen_hdr,signoff,,,,0,,,,leaf_trial routed with the channel straps (scratch; no hold ECO); signoff --only clocks PASS (21 of 21): port skew FULL SS 23.0 ps against 44.4; clock slew 29.7 ps at TT; no other check run; not on main
+grt_h1,moorhen_hdr,grt,,,,0,,,,global route stage from the tree database of leaf_trial with the pin access step in one thread (hdr_grt_setup.tcl; 8 threads otherwise): a8381f56 in 1238 s; route guides equal to leaf_trial_grt's
+grt_h2,moorhen_hdr,grt,,,,0,,,,same beside grt_h1 in another folder: a8381f56 again in 1268 s; leaf_trial_grt at 8 threads had given a8381f56 as well

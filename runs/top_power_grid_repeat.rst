@@ -279,3 +279,25 @@ scripts whose ``eco`` results folder pointed at the routed base):
 Port skew fell from 45.2 to 23.0 ps in ``FULL`` at SS. No other sign-off check was run on it:
 it has no hold ECO, setup and hold were not judged, and it is not on main. With the straps and
 this rule together, the top has still to be built by make, signed off in full and released.
+
+The fixes on main
+-----------------
+
+The straps went back into ``hdr_pdn.tcl`` and the rule that no longer counts dummy loads as
+branches into ``hdr_cts_repair.tcl`` (commit 615e208). For H8, the top's global route stage now
+runs its pin access step in one thread and the rest of the stage at eight
+(``hdr_grt_setup.tcl``, a ``PRE_GLOBAL_ROUTE_TCL`` that wraps the flow's ``pin_access`` call;
+commit f2c08c1). The stage was run twice side by side from the trial's tree database, in two
+scratch folders:
+
+.. code-block:: text
+
+   run             threads (pin access / rest)   time     5_1_grt database
+   leaf_trial_grt  8 / 8                          370 s    a8381f56
+   grt_h1          1 / 8                          1238 s   a8381f56
+   grt_h2          1 / 8                          1268 s   a8381f56
+
+The route guides of all three are equal. The eight-thread run happened to give the same
+database this time; three earlier eight-thread runs from one tree database had given three. The
+single-thread step costs about 14 minutes of the top's build. Two runs are evidence of
+repeatability, not a proof of it.

@@ -22,6 +22,52 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.752 -of
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 104.928 -offset 107.4 \
   -number_of_straps 3
 
+# row ends beside the banks
+# The grid generator cuts the top's M5 straps inside each bank's halo, so the rails of the rows
+# that end beside a bank were fed from one side only, from the last strap outside the halo, up
+# to 5 um away. A clock buffer cluster at such a row end beside u_bank_amp1 drew its VSS current
+# 4.7 um along the rails, 6 mV more than its neighbours. Where the last strap stands more than
+# 1.5 um from a row end, the row end gets an M5 pair of its own, 0.15 um outside the halo (closer,
+# the generator cut it as well).
+set pdn_block [ord::get_db_block]
+set pdn_dbu [$pdn_block getDbUnitsPerMicron]
+set core_x [expr { [[$pdn_block getCoreArea] xMin] / double($pdn_dbu) }]
+set halo $::env(MACRO_ROWS_HALO_X)
+# left edge of regular pair k, and the pair's width: VSS 0.12, spacing 0.072, VDD 0.12
+proc m5_pair_left { core_x k } { expr { $core_x + 1.344 - 0.06 + $k * 5.376 } }
+set pair_width 0.312
+set row_end_pairs {}
+foreach inst [lsort -command { apply {{a b} { string compare [$a getName] [$b getName] }} } \
+  [$pdn_block getInsts]] {
+  if { [[$inst getMaster] getName] ne "fakeregfile_128x64" } {
+    continue
+  }
+  set box [$inst getBBox]
+  set left_end [expr { [$box xMin] / double($pdn_dbu) - $halo }]
+  set right_start [expr { [$box xMax] / double($pdn_dbu) + $halo }]
+  # rows that end at left_end: the last pair wholly west of it
+  set k [expr { int(floor(($left_end - $pair_width - ($core_x + 1.344 - 0.06)) / 5.376)) }]
+  set last [expr { [m5_pair_left $core_x $k] + $pair_width }]
+  if { $left_end - $last > 1.5 } {
+    set right [expr { min($left_end - 0.15, [m5_pair_left $core_x [expr { $k + 1 }]] - 0.15) }]
+    lappend row_end_pairs [expr { $right - $pair_width }]
+  }
+  # rows that start at right_start: the first pair wholly east of it
+  set k [expr { int(ceil(($right_start - ($core_x + 1.344 - 0.06)) / 5.376)) }]
+  set first [m5_pair_left $core_x $k]
+  if { $first - $right_start > 1.5 } {
+    set left [expr { max($right_start + 0.15,
+      [m5_pair_left $core_x [expr { $k - 1 }]] + $pair_width + 0.15) }]
+    lappend row_end_pairs $left
+  }
+}
+foreach left $row_end_pairs {
+  set offset [format %.3f [expr { $left + 0.06 - $core_x }]]
+  puts "pdn: M5 pair at x = [format %.3f $left] um beside a bank"
+  add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.376 -offset $offset \
+    -number_of_straps 1
+}
+
 # bump layers
 # M8 and M9 carry no signals, so they are filled with 1.8 um straps, under the 2 um maximum
 # width and the 1.805 um width from which the kit asks for two cuts. A VDD strap on M8 runs
