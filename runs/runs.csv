@@ -48,3 +48,5 @@ leaf_trial_grt,moorhen_hdr,grt,1.5,0,15.0,0,,,,global route of leaf_trial (scrat
 leaf_trial_route,moorhen_hdr,signoff,,,,0,,,,leaf_trial routed with the channel straps (scratch; no hold ECO); signoff --only clocks PASS (21 of 21): port skew FULL SS 23.0 ps against 44.4; clock slew 29.7 ps at TT; no other check run; not on main
 grt_h1,moorhen_hdr,grt,,,,0,,,,global route stage from the tree database of leaf_trial with the pin access step in one thread (hdr_grt_setup.tcl; 8 threads otherwise): a8381f56 in 1238 s; route guides equal to leaf_trial_grt's
 grt_h2,moorhen_hdr,grt,,,,0,,,,same beside grt_h1 in another folder: a8381f56 again in 1268 s; leaf_trial_grt at 8 threads had given a8381f56 as well
+fix_trial_eco,moorhen_hdr,eco,,,,,0,,,hold ECO and final stages of leaf_trial's routed database (scratch; hdr_eco.tcl): 7 hold buffers; 0 router violations
+fix_trial_signoff,moorhen_hdr,signoff,24.1,0,4.7,0,0,2967.6,20966,signoff run signoff/moorhen_hdr.toml on fix_trial_eco (not recorded): SIGNOFF FAIL (29 passed; ir: VSS 2.049% against 2 at a clock buffer cluster at a row end 1.15 um west of u_bank_amp1 fed 4.7 um along the rails); port skew 23.2 ps; slew 29.0 ps; VDD 1.558%; everything else passed

@@ -301,3 +301,35 @@ The route guides of all three are equal. The eight-thread run happened to give t
 database this time; three earlier eight-thread runs from one tree database had given three. The
 single-thread step costs about 14 minutes of the top's build. Two runs are evidence of
 repeatability, not a proof of it.
+
+Full sign-off of the trial
+--------------------------
+
+The trial's routed database then went through the top's hold ECO and the flow's final report
+and GDS stages (``hdr_eco.tcl``, variant ``eco``, in the scratch folder: 7 hold buffers), and
+the top's whole sign-off was run on it (``signoff run signoff/moorhen_hdr.toml``, from a scratch
+checkout of main at f2c08c1 whose ``eco`` results folder pointed at the trial; run
+``fix_trial_signoff``, not recorded in ``runs/signoff.csv``):
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 624 s
+           fail drop/VSS: 2.0486 % (at most 2), 14.3 mV at clkbuf_2_1__f_core_trunk0_leaf1_net3206 (146.502, 74.52)
+   SIGNOFF FAIL moorhen_hdr (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+Every other check passed: setup +24.1 ps (``FULL`` SS), hold +4.7 ps (``REDUCED`` FF), port
+skew 23.2 ps against 44.4, clock slew 29.0 ps at TT, ``VDD`` drop 1.558%, 20,966 cells,
+210,471 um of wire, DRC and LVS clean. ``grid_fix_clean`` had its worst ``VSS`` point at the same
+buffer with 13.8 mV (1.965%), and release 1.0.1 passed at 1.938%.
+
+The drop there is local. Over the 30 cell pins within 1 um of the worst point the mean is
+10.4 mV, and within 10 um 7.9 mV. The point is a row end 1.15 um west of ``u_bank_amp1``, where
+the tree's core trunk repeater (``BUFx16f``) and two ``BUFx12`` of the tree stand together. The
+grid generator cuts the top's M5 straps inside the SRAM halo (the strap at x = 147.516 um ends
+at y = 63.7 um, below the SRAM), so these rails were fed only from the strap at x = 142.14 um,
+4.7 um away; at about 28 ohm/um for M1 and M2 together, some 50 uA over that length gives the
+6 mV. Eleven of the sixteen row ends beside the SRAMs had no strap within 1.5 um. The fix gives
+each of them an M5 pair 0.15 um outside the halo (commit 6dd47be); a pair placed 0.05 um outside
+was cut by the generator as well on ``VDD``. A floorplan stage with it was checked in a scratch
+folder: all eleven pairs run the full height beside the SRAMs, and the top's M6 straps reach
+them.
