@@ -30,8 +30,8 @@ LANE_INPUTS = $(SHARED_HOOKS) flow/scripts/lane_pins.tcl flow/scripts/lane_pdn.t
   flow/scripts/lane_eco.tcl flow/scripts/lane_views*.tcl flow/scripts/lane_clock_report.tcl \
   constraints/moorhen_lane/flow.sdc constraints/moorhen_lane/views.sdc constraints/moorhen_lane/SHIFT.sdc constraints/moorhen_lane/FULL.sdc
 TOP_INPUTS = $(SHARED_HOOKS) flow/scripts/hdr_geometry.py flow/scripts/hdr_macros.tcl flow/scripts/hdr_pins.tcl \
-  flow/scripts/hdr_pdn.tcl flow/scripts/hdr_cts_*.tcl flow/scripts/hdr_route_final.tcl flow/scripts/hdr_eco.tcl \
-  flow/scripts/hdr_views.tcl flow/scripts/hdr_drop.tcl constraints/moorhen_hdr/flow.sdc constraints/moorhen_hdr/views.sdc
+  flow/scripts/hdr_pdn.tcl flow/scripts/hdr_cts_*.tcl flow/scripts/hdr_grt_setup.tcl flow/scripts/hdr_route_final.tcl \
+  flow/scripts/hdr_eco.tcl flow/scripts/hdr_views.tcl flow/scripts/hdr_drop.tcl constraints/moorhen_hdr/flow.sdc constraints/moorhen_hdr/views.sdc
 lane_stamp = python3 scripts/flow_stamp.py $(1) --work $(LANE_WORK) --design designs/moorhen_lane.json \
   --synth flow/moorhen_lane/config.mk --backend flow/moorhen_lane/*.mk $(LANE_INPUTS)
 # The top's synthesis also rests on the lane views that it reads (folder $(3)).
@@ -43,7 +43,8 @@ SIGNOFF_OUT = build/signoff-runs
 
 .PHONY: help ci generated docs bench mutants lane-place lane-route lane-final lane-views top-trial-synth top-synth \
   top-place top-route early floorplan-check signoff signoff-lane signoff-top handoff sim-four-state sim-switch \
-  sim-scan sim-properties check-skew check-targets check-flat check-rebuild formal pictures clean
+  sim-scan sim-properties check-skew check-targets check-flat check-rebuild formal pictures clean \
+  stamp-check
 
 help:
 	@echo "make ci         checks run on every landing (about 20 minutes)"
@@ -170,7 +171,12 @@ floorplan-check: lane-place
 	openroad -python -no_splash -exit scripts/check_floorplan.py moorhen_lane
 	sh tests/check_floorplan_bad_layer.sh
 
-ci: generated docs bench mutants formal sim-properties lane-place early floorplan-check
+# every hook script that a level's flow names is an input of its stamp
+stamp-check:
+	python3 scripts/check_stamp_inputs.py
+	sh tests/check_stamp_inputs_missing.sh
+
+ci: generated docs stamp-check bench mutants formal sim-properties lane-place early floorplan-check
 
 # own simulations and checks
 sim-four-state:
