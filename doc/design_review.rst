@@ -157,7 +157,8 @@ Review of release 1.0 as handed off
 
 Release 1.0 was read as a hand-off, and ``make signoff`` was run once from a clean checkout into an
 empty build folder. It did not pass. Release 1.0.1 changes no RTL. H7 to H9 were found in
-the comparison of the release's build with builds from other checkouts, and are open.
+the comparison of the release's build with builds from other checkouts, and H10 in the sign-off
+of their fix. Their fixes are on main, and they stay open until a clean release has built them.
 
 .. list-table::
    :header-rows: 1
@@ -221,28 +222,41 @@ the comparison of the release's build with builds from other checkouts, and are 
        x = 109.136 um for one path and 108.816 um for another, with equal inputs, and the top then
        differed from placement on.
      - serious
-     - Tried: an M7 pair in each of the three lane channels at the lane pitch, so that the
-       generator adds none there. Both builds with it (``top_backend_6`` and ``grid_fix_clean``,
-       from two checkout paths) gave equal results at every stage but global route (H8), but
-       the top missed sign-off's port skew (H9), so the change was taken out again. Open.
+     - An M7 pair in each of the three lane channels at the lane pitch, so that the generator
+       adds none there. Both builds with it (``top_backend_6`` and ``grid_fix_clean``, from two
+       checkout paths) gave equal results at every stage but global route (H8). It was taken
+       out while the top missed sign-off's port skew (H9), and is back on main with the fixes
+       of H8 to H10 (615e208). Open until a clean release builds it.
      - stage hashes and sign-off of ``grid_fix_clean`` in ``runs/top_power_grid_repeat.rst``
    * - H8
      - At eight threads the global route stage of the top writes a different database from one
        tree database in every run: the lists of instance pins that share a pin access point hold
        a pin once more or less. Placement, guides and chosen access points are equal.
      - minor
-     - None in the flow. The detailed route stage wrote the same database from two of them, and
-       every later result was equal. At one thread the stage repeats.
-     - three runs at eight threads and two at one thread from one tree database, in
-       ``runs/top_power_grid_repeat.rst``
+     - The stage's pin access step runs in one thread, the rest at eight (``hdr_grt_setup.tcl``,
+       f2c08c1), for about 14 minutes more. Two runs side by side from one tree database then
+       wrote the same database.
+     - three runs at eight threads and two at one thread from one tree database, and
+       ``grt_h1`` and ``grt_h2`` with the hook, in ``runs/top_power_grid_repeat.rst``
    * - H9
      - The leaf spread rule of the tree counts the tree builder's dummy loads (``clkload*``) as
        branches, so registers on a leaf net with a dummy load get a leaf buffer of their own and
        hang one buffer (about 26 ps) below their neighbours. In ``grid_fix_clean`` 6 of 341 port
        registers ended 45.2 ps from their mean (limit 44.4 ps).
      - serious
-     - None on main. A trial that no longer counts dummy loads as branches left one branch net
-       of 28, and on its routed database, before any hold ECO, sign-off's clock check passed
-       with 23.0 ps of port skew. Its full sign-off has not been run.
-     - sign-off ``clocks`` (``port_skew``) in ``grid_fix_clean``, in
+     - The rule no longer counts an input whose output drives nothing as a branch
+       (``hdr_cts_repair.tcl``, 615e208). The trial with it left one branch net of 28, and its
+       full sign-off passed ``clocks`` with 23.2 ps of port skew (``fix_trial_signoff``).
+     - sign-off ``clocks`` (``port_skew``) in ``grid_fix_clean`` and ``fix_trial_signoff``, in
+       ``runs/top_power_grid_repeat.rst``
+   * - H10
+     - The grid generator cuts the top's M5 straps inside each SRAM's halo, so rows that end
+       beside an SRAM were fed along their rails from a strap up to 5 um away. With the fixes of
+       H7 and H9, a clock buffer cluster at the row end west of ``u_bank_amp1`` reached 14.3 mV
+       on ``VSS``, and sign-off's drop failed at 2.049% (limit 2%); release 1.0.1 passed there
+       with 1.938%.
+     - serious
+     - Each row end with no M5 strap within 1.5 um gets an M5 pair of its own, 0.15 um outside
+       the halo (``hdr_pdn.tcl``, 6dd47be): eleven of sixteen.
+     - sign-off ``ir`` in ``fix_trial_signoff`` and ``top_signoff_7``, in
        ``runs/top_power_grid_repeat.rst``

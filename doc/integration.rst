@@ -460,15 +460,16 @@ Known limitations
 
 - The SRAM model has a typical view and an abstract only. Its cells are empty in the GDS, and
   every figure that involves it is an estimate.
-- The top's ``VSS`` drop (1.938%) leaves 0.06% of its 2% share, at a clock buffer of the tap tree
-  over the second lane. The chip's bumps must sit where the sign-off's sources stand.
+- The top's ``VSS`` drop in the hand-off views of ``release_1_0_1`` (1.938%) leaves 0.06% of its
+  2% share, at a clock buffer of the tap tree over the second lane, at a row end beside an SRAM.
+  The top built from main has an M5 pair at such row ends and dropped 1.417% (``top_signoff_7a``).
+  The chip's bumps must sit where the sign-off's sources stand.
 - The insertion delay of ``REDUCED`` to the lane flops (571.0 ps) is 29 ps under the 600 ps limit,
   because of the delay on ``pll_b``.
-- The top's power grid depends on the path of the checkout that builds it: the M7 strap that the
-  grid generator adds in the channel between ``u_lane0`` and ``u_lane1`` lands 0.32 um apart for two
-  paths, and the top then differs from placement on. Both tops built so far from the committed
-  scripts are signed off. The hand-off views are those of ``release_1_0_1``. A fix of the grid
-  gave a top that repeats across paths but misses the port skew limit by 0.8 ps, for a cause in
-  the tree's leaf spread rule, and is not taken (``runs/top_power_grid_repeat.rst``).
+- The hand-off views are those of ``release_1_0_1``, whose top's power grid depends on the path of
+  the checkout that builds it (the M7 strap that the grid generator adds in the channel between
+  ``u_lane0`` and ``u_lane1`` lands 0.32 um apart for two paths). Main's flow gives the channels
+  straps of their own and builds the same top from two checkout paths, but its top has not yet
+  been through a clean release (``runs/top_power_grid_repeat.rst``).
 - Stopping ``pll_a`` has not been simulated. Stopping ``pll_b`` has.
 - The three SPEF files of a level are extracted with the kit's one rules set and are equal.
