@@ -333,3 +333,87 @@ each of them an M5 pair 0.15 um outside the halo (commit 6dd47be); a pair placed
 was cut by the generator as well on ``VDD``. A floorplan stage with it was checked in a scratch
 folder: all eleven pairs run the full height beside the SRAMs, and the top's M6 straps reach
 them.
+
+The top with all fixes
+----------------------
+
+``make top-route`` then built the top from main at 71668e0 in the working checkout, on a copy of
+release 1.0.1's lane (run ``top_backend_7``, eight threads, beside the clean release run below
+and CI). The tree came out as in the trial (22 leaf nets split, one branch net, 43 leaf buffers);
+global route ended with no overflow, setup +0.4 ps and hold +15.0 ps after repair, with 764 hold
+buffers; detailed route and the hold ECO (one buffer) ended with no violations.
+
+A clean clone of 6dd47be at ``/work/rel1_0_2``, with ``build/`` linked to a new, empty folder,
+ran ``make signoff`` at the same time (started 2026-12-27T03:39:32Z). Its top stage hashes,
+read from the flow's logs while its detailed route was running, equal those of
+``top_backend_7`` at every stage up to and including global route:
+
+.. code-block:: text
+
+   stage               top_backend_7          clean clone
+   2_4_floorplan_pdn   50f9394b2e240b50dfab   50f9394b2e240b50dfab
+   3_5_place_dp        d78951e5c36f35efdcd9   d78951e5c36f35efdcd9
+   4_1_cts             ff4ffed763c21d489605   ff4ffed763c21d489605
+   5_1_grt             105ad51ccb1cfabd9be7   105ad51ccb1cfabd9be7
+
+(every stage from ``1_synth`` on agrees; the table shows a few). The two builds ran from
+different checkout paths, so the power grid no longer depends on the path, and global route
+repeated with its pin access in one thread.
+
+The top's sign-off on ``top_backend_7`` (``signoff run signoff/moorhen_hdr.toml``, run
+``top_signoff_7a``) passed every check of the design and failed two that compare levels:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 732 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail moorhen_lane: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       16 of 17 items passed, 0 s
+           fail power_mw: 67.943, recorded as 100.53 (within 2.01)
+   SIGNOFF FAIL moorhen_hdr (not signed off): 28 passed; failed: levels, record
+
+The working folder's lane sign-off report was from an older run, whose GDS differs from the copy
+of release 1.0.1's lane in its record dates only, so no lane run had judged that GDS and the
+lanes' power was not counted (4 x 8.1 mW). The clean release's lane had by then signed off
+(SIGNOFF PASS), with the same LEF and Liberty views byte for byte. Its GDS and sign-off report
+were copied into the working folder, and the top's sign-off was run again (``top_signoff_7``):
+it ended in ``SIGNOFF PASS moorhen_hdr: 30 passed; not applicable: frozen, antenna, rebuilt,
+faults``, with the same figures as ``top_signoff_7a`` and 100.46 mW of power at TT (estimate).
+This is the top of main, signed off from make's build in the working checkout; it is not a
+release, since that folder was not built from empty and its lane files were copied in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top figure
+     - ``release_1_0_1``
+     - ``fix_trial_signoff``
+     - ``top_signoff_7a``
+   * - setup WNS ``FULL`` SS / TT / FF
+     - +16.8 / +124.5 / +169.7 ps
+     - +24.1 / +139.0 / +187.8 ps
+     - +25.6 / +133.4 / +182.5 ps
+   * - hold WNS, worst mode and corner
+     - +10.7 ps
+     - +4.7 ps
+     - +8.7 ps
+   * - port registers from their mean, ``FULL`` SS (limit 44.4 ps)
+     - 33.9 ps
+     - 23.2 ps
+     - 27.8 ps
+   * - clock slew at TT (limit 60 ps)
+     - 29.8 ps
+     - 29.0 ps
+     - 29.4 ps
+   * - static drop ``VSS`` / ``VDD`` (share 2%)
+     - 1.938% / 1.57%
+     - 2.049% / 1.558%
+     - 1.417% / 1.294%
+   * - placed cells, wire length
+     - 20,975, 210,557 um
+     - 20,966, 210,471 um
+     - 21,121, 211,454 um
+
+The worst ``VSS`` point is now an SRAM clock buffer at 9.9 mV, and the row end west of
+``u_bank_amp1`` no longer stands out. Setup and hold rest on the SRAM's typical model with a 10%
+derate, so those figures are estimates.

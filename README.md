@@ -27,20 +27,20 @@ empty, and `runs/signoff.csv` holds the figures of that run. The handshake
 proofs (`make formal`) and the testbench with the bound handshake properties
 (`make sim-properties`) were added after that commit and pass in CI.
 
-Open: the top's power grid depends on the checkout path. The M7 strap that the grid generator
-adds in the channel between `u_lane0` and `u_lane1` lands 0.32 um apart for two paths of the lane
-views, with equal inputs, so a build from another path gives another top. The one built in
-the working checkout (`top_backend_5`) also ends in SIGNOFF PASS (`top_signoff_5`, 30 checks).
-A fix, M7 straps of the top's own in the three lane channels, was built twice from two checkout
-paths (`top_backend_6`, and `grid_fix_clean`: `make signoff` and `make handoff` from a clean
-clone). Both gave the same results at every stage but global route, whose database differs
-from run to run at eight threads without reaching the routed design. That top missed sign-off's
-port skew by 0.8 ps (45.2 ps, limit 44.4, 6 of 341 port registers), because the tree's leaf
-spread rule hangs registers beside a dummy load one buffer lower, so the fix was taken out
-again and main builds the top of release 1.0.1. A trial that corrects the tree rule, with the
-straps, passed sign-off's clock check on its routed database (port skew 23.0 ps) but has not
-had a full sign-off (`runs/top_power_grid_repeat.rst`, review items H7 to H9 in
-`doc/design_review.rst`).
+Main has moved on from release 1.0.1 in the top's flow only, to make the top repeatable. Four
+findings of the comparison of builds (review items H7 to H10 in `doc/design_review.rst`,
+`runs/top_power_grid_repeat.rst`) are fixed on main: M7 straps of the top's own in the three lane
+channels, where the grid generator had put a strap at a place that depended on the checkout
+path; a tree leaf rule that no longer takes the tree builder's dummy loads for branches (with the
+straps alone the port registers' skew missed sign-off by 0.8 ps); a global route stage whose pin
+access runs in one thread, so that the stage repeats; and an M5 pair at each row end beside an
+SRAM that had no strap within 1.5 um (with the first two fixes the `VSS` drop reached 2.049% at
+such a row end). The top built by make from main in the working checkout (`top_backend_7`) gave
+the same database hashes as a clean clone's build from synthesis through global route, and ends
+in SIGNOFF PASS (30 checks, `top_signoff_7`): setup +25.6 ps and hold +8.7 ps, port skew 27.8 ps,
+`VSS` drop 1.417% against 1.938% in release 1.0.1. A clean release of these fixes (`make signoff`
+and `make handoff` from a clean clone of 6dd47be, which lacks only the stamp-input fix of 71668e0) was started beside it and is
+not recorded, so release 1.0.1 stays the release.
 
 The RTL is frozen at commit 3d6d342. `rtl/` has not changed since 1b301cd, and the later bench
 changes only add scenarios. A later RTL change needs a reason from a report, a review or a
