@@ -39,8 +39,8 @@ such a row end). The top built by make from main in the working checkout (`top_b
 the same database hashes as a clean clone's build from synthesis through global route, and ends
 in SIGNOFF PASS (30 checks, `top_signoff_7`): setup +25.6 ps and hold +8.7 ps, port skew 27.8 ps,
 `VSS` drop 1.417% against 1.938% in release 1.0.1. A clean release of these fixes (`make signoff`
-and `make handoff` from a clean clone of 6dd47be, which lacks only the stamp-input fix of 71668e0) was started beside it and is
-not recorded, so release 1.0.1 stays the release.
+and `make handoff` from a clean clone of 6dd47be, which lacks only the stamp-input fix of
+71668e0) was started beside it and is not recorded, so release 1.0.1 stays the release.
 
 The RTL is frozen at commit 3d6d342. `rtl/` has not changed since 1b301cd, and the later bench
 changes only add scenarios. A later RTL change needs a reason from a report, a review or a
