@@ -360,6 +360,21 @@ read from the flow's logs while its detailed route was running, equal those of
 different checkout paths, so the power grid no longer depends on the path, and global route
 repeated with its pin access in one thread.
 
+That clean clone's run (``rel1_0_2_partial``) was ended at 08:01Z during the top's hold ECO and
+was not resumed, so it is no release. By then its base flow had finished, and the later stages
+equal ``top_backend_7``'s too:
+
+.. code-block:: text
+
+   stage               top_backend_7          clean clone
+   5_2_route           1c634ae8cde8dd13ae12   1c634ae8cde8dd13ae12
+   5_3_fillcell        3b7cf3adcb93c99822cb   3b7cf3adcb93c99822cb
+   6_1_fill            3b7cf3adcb93c99822cb   3b7cf3adcb93c99822cb
+
+Two builds of the top from one placed database (equal ``3_5_place_dp``) thus gave equal
+databases at every stage of the flow's base variant, detailed route included. The hold ECO
+variant of the clean build was not reached.
+
 The top's sign-off on ``top_backend_7`` (``signoff run signoff/moorhen_hdr.toml``, run
 ``top_signoff_7a``) passed every check of the design and failed two that compare levels:
 
