@@ -462,7 +462,7 @@ Known limitations
   every figure that involves it is an estimate.
 - The top's ``VSS`` drop in the hand-off views of ``release_1_0_1`` (1.938%) leaves 0.06% of its
   2% share, at a clock buffer of the tap tree over the second lane, at a row end beside an SRAM.
-  The top built from main has an M5 pair at such row ends and dropped 1.417% (``top_signoff_7a``).
+  The top built from main has an M5 pair at such row ends and dropped 1.608% (``top_signoff_7``).
   The chip's bumps must sit where the sign-off's sources stand.
 - The insertion delay of ``REDUCED`` to the lane flops (571.0 ps) is 29 ps under the 600 ps limit,
   because of the delay on ``pll_b``.

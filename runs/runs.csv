@@ -51,6 +51,6 @@ grt_h2,moorhen_hdr,grt,,,,0,,,,same beside grt_h1 in another folder: a8381f56 ag
 fix_trial_eco,moorhen_hdr,eco,,,,,0,,,hold ECO and final stages of leaf_trial's routed database (scratch; hdr_eco.tcl): 7 hold buffers; 0 router violations
 fix_trial_signoff,moorhen_hdr,signoff,24.1,0,4.7,0,0,2967.6,20966,signoff run signoff/moorhen_hdr.toml on fix_trial_eco (not recorded): SIGNOFF FAIL (29 passed; ir: VSS 2.049% against 2 at a clock buffer cluster at a row end 1.15 um west of u_bank_amp1 fed 4.7 um along the rails); port skew 23.2 ps; slew 29.0 ps; VDD 1.558%; everything else passed
 top_backend_7,moorhen_hdr,route,0.4,0,15.0,0,0,,,make top-route from main at 71668e0 in the working checkout on a copy of release 1.0.1's lane (8 threads): global route setup +0.4 ps and hold +15.0 ps after repair with 764 hold buffers; hold ECO 1 buffer; 0 router violations; stage hashes equal to the clean clone's through global route
-top_signoff_7a,moorhen_hdr,signoff,25.6,0,8.7,0,0,2979.0,21121,signoff run on top_backend_7: SIGNOFF FAIL (28 passed; levels and record failed because the working folder's lane report was from an older run that had not judged this lane GDS copy); ir VSS 1.417% VDD 1.294%; port skew 27.8 ps; slew 29.4 ps; every design check passed
-top_signoff_7,moorhen_hdr,signoff,25.6,0,8.7,0,0,2979.0,21121,signoff run on top_backend_7 after the clean release's lane GDS and lane sign-off report (SIGNOFF PASS; views byte-equal to the working copy's) were copied into the working folder: SIGNOFF PASS (30 checks); power 100.46 mW at TT (estimate); ir VSS 1.417%; not a release
+top_signoff_7a,moorhen_hdr,signoff,25.6,0,8.7,0,0,2979.0,21121,signoff run on top_backend_7: SIGNOFF FAIL (28 passed; levels and record failed because the working folder's lane report was from an older run that had not judged this lane GDS copy); ir VSS 1.417% VDD 1.294% without the lanes' current (no lane report had judged that GDS); port skew 27.8 ps; slew 29.4 ps; every design check passed
+top_signoff_7,moorhen_hdr,signoff,25.6,0,8.7,0,0,2979.0,21121,signoff run on top_backend_7 after the clean release's lane GDS and lane sign-off report (SIGNOFF PASS; views byte-equal to the working copy's) were copied into the working folder: SIGNOFF PASS (30 checks); power 100.46 mW at TT (estimate); ir VSS 1.608% VDD 1.400% with the lanes' current; not a release
 rel1_0_2_partial,moorhen_hdr,route,,,,,,,,clean clone of 6dd47be (make signoff from an empty build folder) ended at 08:01Z during the top hold ECO and not resumed (no release); its top stage hashes equal top_backend_7 at every base stage from 1_synth through 6_1_fill (5_2_route 1c634ae8; 6_1_fill 3b7cf3ad); lane SIGNOFF PASS

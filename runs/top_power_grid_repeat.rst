@@ -393,7 +393,9 @@ lanes' power was not counted (4 x 8.1 mW). The clean release's lane had by then 
 (SIGNOFF PASS), with the same LEF and Liberty views byte for byte. Its GDS and sign-off report
 were copied into the working folder, and the top's sign-off was run again (``top_signoff_7``):
 it ended in ``SIGNOFF PASS moorhen_hdr: 30 passed; not applicable: frozen, antenna, rebuilt,
-faults``, with the same figures as ``top_signoff_7a`` and 100.46 mW of power at TT (estimate).
+faults``, with the same timing and clock figures as ``top_signoff_7a``, 100.46 mW of power at
+TT (estimate), and a higher drop, since the lanes' current now counts: ``VSS`` 1.608% and ``VDD``
+1.400%, against 1.417% and 1.294% without it in ``top_signoff_7a``.
 This is the top of main, signed off from make's build in the working checkout; it is not a
 release, since that folder was not built from empty and its lane files were copied in.
 
@@ -403,7 +405,7 @@ release, since that folder was not built from empty and its lane files were copi
    * - top figure
      - ``release_1_0_1``
      - ``fix_trial_signoff``
-     - ``top_signoff_7a``
+     - ``top_signoff_7``
    * - setup WNS ``FULL`` SS / TT / FF
      - +16.8 / +124.5 / +169.7 ps
      - +24.1 / +139.0 / +187.8 ps
@@ -423,12 +425,12 @@ release, since that folder was not built from empty and its lane files were copi
    * - static drop ``VSS`` / ``VDD`` (share 2%)
      - 1.938% / 1.57%
      - 2.049% / 1.558%
-     - 1.417% / 1.294%
+     - 1.608% / 1.400%
    * - placed cells, wire length
      - 20,975, 210,557 um
      - 20,966, 210,471 um
      - 21,121, 211,454 um
 
-The worst ``VSS`` point is now an SRAM clock buffer at 9.9 mV, and the row end west of
+The worst ``VSS`` point is now an SRAM clock buffer at 11.3 mV, and the row end west of
 ``u_bank_amp1`` no longer stands out. Setup and hold rest on the SRAM's typical model with a 10%
 derate, so those figures are estimates.

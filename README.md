@@ -38,7 +38,7 @@ SRAM that had no strap within 1.5 um (with the first two fixes the `VSS` drop re
 such a row end). The top built by make from main in the working checkout (`top_backend_7`) gave
 the same database hashes as a clean clone's build from synthesis through global route, and ends
 in SIGNOFF PASS (30 checks, `top_signoff_7`): setup +25.6 ps and hold +8.7 ps, port skew 27.8 ps,
-`VSS` drop 1.417% against 1.938% in release 1.0.1. A clean release of these fixes (`make signoff`
+`VSS` drop 1.608% against 1.938% in release 1.0.1. A clean release of these fixes (`make signoff`
 and `make handoff` from a clean clone of 6dd47be, which lacks only the stamp-input fix of
 71668e0) was started beside it and is not recorded, so release 1.0.1 stays the release.
 
