@@ -104,7 +104,7 @@ Measured times
 The switch simulation (``scripts/sim/switch_sim.py``) runs both levels' routed netlists together,
 with 1 ps for every cell and 50 ps clock-to-output for every register. The figures below come from
 its run on the routed and ECO'd netlists of both levels that ``make signoff`` built in run
-``release_1_0_1``. Times are those of the unit-delay simulation, so they confirm the
+``release_1_0_2``. Times are those of the unit-delay simulation, so they confirm the
 cycle counts and ordering above, not the delays of a corner.
 
 .. list-table::
@@ -115,12 +115,12 @@ cycle counts and ordering above, not the delays of a corner.
      - ``REDUCED`` to ``FULL``
      - bound
    * - ``rate_sel`` after ``tg_ratio_strobe``
-     - 28.629 ns
-     - 22.833 ns
+     - 28.630 ns
+     - 22.834 ns
      - 33 ns
    * - first edge of the new clock after ``rate_sel``, five muxes
-     - 4.436 to 4.442 ns
-     - 4.418 to 4.424 ns
+     - 4.435 to 4.441 ns
+     - 4.417 to 4.423 ns
      - 12 ns
    * - shortest core clock phase, every level
      - 444.444 ps

@@ -158,7 +158,8 @@ Review of release 1.0 as handed off
 Release 1.0 was read as a hand-off, and ``make signoff`` was run once from a clean checkout into an
 empty build folder. It did not pass. Release 1.0.1 changes no RTL. H7 to H9 were found in
 the comparison of the release's build with builds from other checkouts, and H10 in the sign-off
-of their fix. Their fixes are on main, and they stay open until a clean release has built them.
+of their fix. Release 1.0.2 built their fixes from a clean checkout and signed them off
+(``runs/release_1_0_2.rst``); H8 is only partly fixed and stays open.
 
 .. list-table::
    :header-rows: 1
@@ -226,8 +227,10 @@ of their fix. Their fixes are on main, and they stay open until a clean release 
        adds none there. Both builds with it (``top_backend_6`` and ``grid_fix_clean``, from two
        checkout paths) gave equal results at every stage but global route (H8). It was taken
        out while the top missed sign-off's port skew (H9), and is back on main with the fixes
-       of H8 to H10 (615e208). Open until a clean release builds it.
-     - stage hashes and sign-off of ``grid_fix_clean`` in ``runs/top_power_grid_repeat.rst``
+       of H8 to H10 (615e208). Release 1.0.2 built it from a clean checkout, with the same layout as
+       ``top_backend_7`` from another checkout path at every stage.
+     - stage hashes and sign-off of ``grid_fix_clean`` in ``runs/top_power_grid_repeat.rst``;
+       the DEF and stage comparison in ``runs/release_1_0_2.rst``
    * - H8
      - At eight threads the global route stage of the top writes a different database from one
        tree database in every run: the lists of instance pins that share a pin access point hold
@@ -235,9 +238,13 @@ of their fix. Their fixes are on main, and they stay open until a clean release 
      - minor
      - The stage's pin access step runs in one thread, the rest at eight (``hdr_grt_setup.tcl``,
        f2c08c1), for about 14 minutes more. Two runs side by side from one tree database then
-       wrote the same database.
+       wrote the same database, and so did a clean build of 6dd47be. In release 1.0.2, from the
+       same tree database, the stage still wrote another database (209 bytes apart; DEF and route
+       guides equal), and every later database differed with it while the layout stayed equal. The
+       step of the stage that still depends on the threads is not found. Open.
      - three runs at eight threads and two at one thread from one tree database, and
-       ``grt_h1`` and ``grt_h2`` with the hook, in ``runs/top_power_grid_repeat.rst``
+       ``grt_h1`` and ``grt_h2`` with the hook, in ``runs/top_power_grid_repeat.rst``; stage
+       hashes of ``release_1_0_2`` against ``top_backend_7`` in ``runs/release_1_0_2.rst``
    * - H9
      - The leaf spread rule of the tree counts the tree builder's dummy loads (``clkload*``) as
        branches, so registers on a leaf net with a dummy load get a leaf buffer of their own and
@@ -248,7 +255,7 @@ of their fix. Their fixes are on main, and they stay open until a clean release 
        (``hdr_cts_repair.tcl``, 615e208). The trial with it left one branch net of 28, and its
        full sign-off passed ``clocks`` with 23.2 ps of port skew (``fix_trial_signoff``).
      - sign-off ``clocks`` (``port_skew``) in ``grid_fix_clean`` and ``fix_trial_signoff``, in
-       ``runs/top_power_grid_repeat.rst``
+       ``runs/top_power_grid_repeat.rst``, and in ``release_1_0_2`` (27.8 ps)
    * - H10
      - The grid generator cuts the top's M5 straps inside each SRAM's halo, so rows that end
        beside an SRAM were fed along their rails from a strap up to 5 um away. With the fixes of
@@ -259,4 +266,4 @@ of their fix. Their fixes are on main, and they stay open until a clean release 
      - Each row end with no M5 strap within 1.5 um gets an M5 pair of its own, 0.15 um outside
        the halo (``hdr_pdn.tcl``, 6dd47be): eleven of sixteen.
      - sign-off ``ir`` in ``fix_trial_signoff`` and ``top_signoff_7``, in
-       ``runs/top_power_grid_repeat.rst``
+       ``runs/top_power_grid_repeat.rst``, and in ``release_1_0_2`` (1.608%)

@@ -390,7 +390,11 @@ The top's global route stage runs its pin access step in one thread (``hdr_grt_s
 eight threads the lists of pins that share an access point came out in the order in which the
 threads finished, so two runs from one tree database wrote different databases, though the
 access points, the route guides and every later stage were equal
-(``runs/top_power_grid_repeat.rst``).
+(``runs/top_power_grid_repeat.rst``). With the step in one thread, the stage still wrote another
+database in one of three builds from one tree database (release 1.0.2, against
+``top_backend_7`` and a clean build of 6dd47be), with the DEF, the guides and the routed layout
+equal; which part of the stage still depends on the threads is not known
+(``runs/release_1_0_2.rst``).
 
 Routed ECO
 ==========

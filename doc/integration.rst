@@ -8,7 +8,7 @@ south edge and the eight histogram SRAMs (``fakeregfile_128x64``) in a row above
 routes on M1 to M7 and offers its supplies on M9. Its ports, ring registers and their behaviour are
 defined in the interface document (Moorhen-HDR interface). The figures below come from the routed
 and ECO'd databases of both levels that ``make signoff`` built from a clean checkout of commit
-0195809 (run ``release_1_0_1``), unless a row names another run. Both levels are signed off.
+b185209 (run ``release_1_0_2``), unless a row names another run. Both levels are signed off.
 
 Views
 =====
@@ -157,24 +157,24 @@ with the workload's activity, at 0.70 V.
      - run
    * - block (top with four lanes)
      - 100.5 mW, 143 mA
-     - about 80.8 mW, 115 mA
-     - ``release_1_0_1``; ``REDUCED`` from ``power_reduced_1_0_1``, as below
+     - about 80.7 mW, 115 mA
+     - ``release_1_0_2``; ``REDUCED`` from ``power_reduced_1_0_2``, as below
    * - top cells and SRAMs
-     - 68.0 mW, 97.1 mA
+     - 67.9 mW, 97.1 mA
      - 50.5 mW, 72.1 mA
      - the block less four lanes
    * - one lane
      - 8.13 mW, 11.6 mA
      - 7.57 mW, 10.8 mA
-     - ``release_1_0_1``, equal to ``lane_signoff_3``; ``REDUCED`` as below
+     - ``release_1_0_2``, equal to ``release_1_0_1``; ``REDUCED`` as below
    * - static drop, top
-     - 1.57% ``VDD``, 1.938% ``VSS`` (limit 2%)
+     - 1.400% ``VDD``, 1.608% ``VSS`` (limit 2%)
      -
-     - ``release_1_0_1``
+     - ``release_1_0_2``
    * - static drop, lane
      - 0.452% ``VDD``, 0.434% ``VSS`` (limit 1%)
      -
-     - ``release_1_0_1``
+     - ``release_1_0_2``
 
 All figures are estimates, because the SRAMs have only a typical model. Each SRAM counts with its
 Liberty power and the 1.5 mW that the specification adds. The ``REDUCED`` figures come from the
@@ -182,7 +182,7 @@ sign-off's power check with ``signoff/moorhen_hdr_reduced.toml`` and
 ``signoff/moorhen_lane_reduced.toml`` on the same databases. Both run the bench's
 ``test=workload_reduced``, which switches to ``pll_b`` at the strobe of a short ``FULL`` frame and
 then runs the bursts of ``test=workload`` in ``REDUCED``, and count power from 2.7 us, after the
-switch. The top's run on the databases of ``release_1_0_1`` (run ``power_reduced_1_0_1``)
+switch. The top's run on the databases of ``release_1_0_2`` (run ``power_reduced_1_0_2``)
 counts each lane at its ``FULL`` power (83.0 mW in all), so the block's
 ``REDUCED`` figure takes the top's own 50.5 mW and four lanes at the 7.57 mW of the lane's own
 ``REDUCED`` run.
@@ -212,7 +212,7 @@ Clocks
 Both PLLs must run in both rate modes. ``pll_a``, ``pll_b`` and ``ring_clk`` are asynchronous to
 each other. The chip's tree must reach each clock port early by the insertion delay of the top, so
 that the top's registers see the edge with the chip's own. The figures are measured from the port
-by the clock check (``clock_targets.py``) on the routed and ECO'd levels of ``release_1_0_1``. Each is the mean over the registers of that clock, with the range in parentheses. ``pll_b`` is
+by the clock check (``clock_targets.py``) on the routed and ECO'd levels of ``release_1_0_2``. Each is the mean over the registers of that clock, with the range in parentheses. ``pll_b`` is
 delayed by about 85 ps at the slow corner ahead of its port buffer, so that it reaches the lanes no
 more than 15 ps before ``ring_clk``.
 
@@ -223,27 +223,28 @@ more than 15 ps before ``ring_clk``.
      - SS (ps)
      - FF (ps)
    * - ``pll_a``, top core
-     - 418.3 (387.8 to 459.7)
-     - 262.7 (232.8 to 297.9)
+     - 414.9 (391.9 to 449.1)
+     - 260.6 (237.0 to 294.2)
    * - ``pll_b``, top core
-     - 518.5 (488.0 to 559.9)
-     - 327.2 (297.3 to 362.5)
+     - 515.3 (492.4 to 549.5)
+     - 325.3 (301.7 to 358.9)
    * - ``ring_clk``, top ring
-     - 469.3 to 492.3
-     - 308.0 to 323.7
+     - 489.2 to 492.0
+     - 320.0 to 322.8
    * - ``pll_a`` at the lanes' clock pins
-     - 155.6 to 174.9
-     - 105.1 to 123.1
+     - 159.4 to 182.1
+     - 109.9 to 129.7
    * - ``pll_b`` at the lanes' clock pins
-     - 266.1 to 272.6
-     - 178.5 to 186.0
+     - 263.7 to 271.9
+     - 176.8 to 184.9
    * - lane core registers from the lane's clock pin
      - 281.0 (267.3 to 302.6)
      - 167.0 (157.4 to 182.6)
 
 TT and ``scan_clk`` were not measured. The ``min_clock_tree_path`` and ``max_clock_tree_path``
-entries of the Liberty views do not match these insertions (for ``ring_clk`` at SS they give 250.1
-and 318.8 ps), and should not be used to balance the chip's tree.
+entries of the Liberty views do not match these insertions (for ``ring_clk`` the top's slow view
+gives 473.7 ps rising and 280.5 ps falling as the minimum and 278.7 and 301.4 ps as the maximum),
+and should not be used to balance the chip's tree.
 
 Clock switch
 ============
@@ -419,7 +420,7 @@ its stream.
      - no
 
 The scan shift simulation (``scan_shift.py``) passed on the 40 chains of the routed top and the 8 of the lane in
-``release_1_0_1``.
+``release_1_0_2``.
 
 Results
 =======
@@ -428,23 +429,23 @@ Results
    :header-rows: 1
 
    * - figure
-     - lane (``release_1_0_1``)
-     - top (``release_1_0_1``)
+     - lane (``release_1_0_2``)
+     - top (``release_1_0_2``)
    * - setup WNS, ``FULL`` SS / TT / FF (ps)
      - +128.7 / +252.6 / +298.2
-     - +16.8 / +124.5 / +169.7
+     - +25.6 / +133.4 / +182.5
    * - setup WNS, ``REDUCED`` SS / TT / FF (ps)
      - +368.0 / +367.5 / +370.2
-     - +297.5 / +376.5 / +372.1
+     - +304.8 / +377.4 / +372.2
    * - hold WNS, ``FULL`` and ``REDUCED``, SS / TT / FF (ps)
      - +19.8 / +11.0 / +4.5
-     - +23.3 / +20.2 / +10.7
+     - +32.7 / +22.5 / +8.7
    * - DRC, LVS
      - clean, LVS by metal trace
      - clean, LVS by metal trace
    * - static drop
      - 0.452% (limit 1%)
-     - 1.938% (limit 2%)
+     - 1.608% (limit 2%)
    * - sign-off
      - SIGNOFF PASS
      - SIGNOFF PASS
@@ -452,7 +453,7 @@ Results
 Setup and hold of the top rest on the SRAM's typical model with a 10% derate, so they are
 estimates. ASAP7 has no LVS deck, so LVS is a trace of the metal against the netlist. DRC judges
 the rules that stock ASAP7 blocks pass. Flat timing of both levels together, an own check, meets
-setup by 16.8 ps and hold by 4.5 ps, with the ``SI`` checks disabled in ``FULL`` and ``REDUCED`` as
+setup by 25.6 ps and hold by 4.5 ps, with the ``SI`` checks disabled in ``FULL`` and ``REDUCED`` as
 in the hand-off SDCs.
 
 Known limitations
@@ -460,16 +461,13 @@ Known limitations
 
 - The SRAM model has a typical view and an abstract only. Its cells are empty in the GDS, and
   every figure that involves it is an estimate.
-- The top's ``VSS`` drop in the hand-off views of ``release_1_0_1`` (1.938%) leaves 0.06% of its
-  2% share, at a clock buffer of the tap tree over the second lane, at a row end beside an SRAM.
-  The top built from main has an M5 pair at such row ends and dropped 1.608% (``top_signoff_7``).
-  The chip's bumps must sit where the sign-off's sources stand.
-- The insertion delay of ``REDUCED`` to the lane flops (571.0 ps) is 29 ps under the 600 ps limit,
+- The top's ``VSS`` drop (1.608%) leaves 0.39% of its 2% share, at an SRAM clock buffer of
+  ``u_bank_amb1``. The chip's bumps must sit where the sign-off's sources stand.
+- The insertion delay of ``REDUCED`` to the lane flops (570.3 ps) is 30 ps under the 600 ps limit,
   because of the delay on ``pll_b``.
-- The hand-off views are those of ``release_1_0_1``, whose top's power grid depends on the path of
-  the checkout that builds it (the M7 strap that the grid generator adds in the channel between
-  ``u_lane0`` and ``u_lane1`` lands 0.32 um apart for two paths). Main's flow gives the channels
-  straps of their own and builds the same top from two checkout paths, but its top has not yet
-  been through a clean release (``runs/top_power_grid_repeat.rst``).
+- Two builds of the top from one placed database give the same layout, netlist and parasitics,
+  but their databases differ from global route on in data that the DEF does not hold
+  (``runs/release_1_0_2.rst``), so a rebuilt top cannot be told from the release by its stage
+  hashes alone.
 - Stopping ``pll_a`` has not been simulated. Stopping ``pll_b`` has.
 - The three SPEF files of a level are extracted with the kit's one rules set and are equal.

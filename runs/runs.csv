@@ -54,3 +54,7 @@ top_backend_7,moorhen_hdr,route,0.4,0,15.0,0,0,,,make top-route from main at 716
 top_signoff_7a,moorhen_hdr,signoff,25.6,0,8.7,0,0,2979.0,21121,signoff run on top_backend_7: SIGNOFF FAIL (28 passed; levels and record failed because the working folder's lane report was from an older run that had not judged this lane GDS copy); ir VSS 1.417% VDD 1.294% without the lanes' current (no lane report had judged that GDS); port skew 27.8 ps; slew 29.4 ps; every design check passed
 top_signoff_7,moorhen_hdr,signoff,25.6,0,8.7,0,0,2979.0,21121,signoff run on top_backend_7 after the clean release's lane GDS and lane sign-off report (SIGNOFF PASS; views byte-equal to the working copy's) were copied into the working folder: SIGNOFF PASS (30 checks); power 100.46 mW at TT (estimate); ir VSS 1.608% VDD 1.400% with the lanes' current; not a release
 rel1_0_2_partial,moorhen_hdr,route,,,,,,,,clean clone of 6dd47be (make signoff from an empty build folder) ended at 08:01Z during the top hold ECO and not resumed (no release); its top stage hashes equal top_backend_7 at every base stage from 1_synth through 6_1_fill (5_2_route 1c634ae8; 6_1_fill 3b7cf3ad); lane SIGNOFF PASS
+release_1_0_2,moorhen_lane,signoff,128.7,0,4.5,0,0,3377.4,21729,make signoff from a clean clone of b185209 into an empty build folder: lane rebuilt byte for byte as in release 1.0.1 (every stage hash and view equal); SIGNOFF PASS (27 checks)
+release_1_0_2,moorhen_hdr,signoff,25.6,0,8.7,0,0,2979.0,21121,same run: SIGNOFF PASS (29 checks); port skew 27.8 ps; clock slew 29.4 ps at TT; core skew 57.1 ps; insertion 549.5 ps; IR 1.400% / 1.608%; every own check passed; make handoff passed after it; layout equal to top_backend_7 (DEF netlist and SPEF) while stage hashes differ from 5_1_grt on
+release_1_0_2,both,release,25.6,0,4.5,0,0,,,signoff --release on the databases of the release run: SIGNOFF PASS moorhen_lane (28 checks) and moorhen_hdr (30 checks; record within 2%)
+power_reduced_1_0_2,moorhen_hdr,power,,,,,,,,signoff/moorhen_hdr_reduced.toml --only power on the databases of release_1_0_2: 82.965 mW with lanes at FULL power; top 50.5 mW; block about 80.7 mW with the lane's own REDUCED 7.57 mW (estimate)

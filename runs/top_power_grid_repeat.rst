@@ -434,3 +434,14 @@ release, since that folder was not built from empty and its lane files were copi
 The worst ``VSS`` point is now an SRAM clock buffer at 11.3 mV, and the row end west of
 ``u_bank_amp1`` no longer stands out. Setup and hold rest on the SRAM's typical model with a 10%
 derate, so those figures are estimates.
+
+The clean release
+-----------------
+
+A clean clone of b185209 (main with all four fixes and the stamp-input fix) then ran
+``make signoff`` and ``make handoff`` into an empty build folder, untouched, as release 1.0.2
+(``runs/release_1_0_2.rst``). Both levels ended in SIGNOFF PASS, with the top's figures equal
+to ``top_signoff_7``'s. Its top layout equals ``top_backend_7``'s at every stage, but its
+``5_1_grt`` database differs from ``top_backend_7``'s (and from the clean build of 6dd47be's)
+although the tree databases are equal, so the global route stage does not yet repeat in every
+run (review item H8).
