@@ -240,8 +240,10 @@ of their fix. Release 1.0.2 built their fixes from a clean checkout and signed t
        f2c08c1), for about 14 minutes more. Two runs side by side from one tree database then
        wrote the same database, and so did a clean build of 6dd47be. In release 1.0.2, from the
        same tree database, the stage still wrote another database (209 bytes apart; DEF and route
-       guides equal), and every later database differed with it while the layout stayed equal. The
-       step of the stage that still depends on the threads is not found. Open.
+       guides equal), and every later database differed with it while the layout stayed equal. Two
+       more runs with a database after each step of the route agreed at every step and wrote
+       ``top_backend_7``'s database, so the step that still depends on the threads is not found.
+       Open.
      - three runs at eight threads and two at one thread from one tree database, and
        ``grt_h1`` and ``grt_h2`` with the hook, in ``runs/top_power_grid_repeat.rst``; stage
        hashes of ``release_1_0_2`` against ``top_backend_7`` in ``runs/release_1_0_2.rst``

@@ -187,9 +187,16 @@ each and the route guides are byte for byte equal. At the end of the flow the ba
 bytes, the size of its record dates; and sign-off gave the same figures as ``top_signoff_7``.
 The layout is thus the same, and the databases differ in data that the DEF does not hold, as in
 review item H8, although the pin access step now runs in one thread. What in the stage still
-depends on the threads was not found; the incremental updates of global route after repair,
-which run at eight threads, were not looked at. Two builds of the top from one placed database
-gave the same layout at every stage, but not the same database hashes.
+depends on the threads was not found. Two builds of the top from one placed database gave the
+same layout at every stage, but not the same database hashes.
+
+After the release, the stage was run twice more side by side from the release's tree database
+(runs ``h8diag_1`` and ``h8diag_2``, main at 6a5ea0c, scratch folders, the project's hook plus a
+database written after the pin access step and after each of the seven ``global_route`` calls).
+The two runs agreed at every one of those eight points and both ended with ``105ad51c``, the
+hash of ``top_backend_7`` and of the ended clean build of 6dd47be. So four of five runs of the
+stage from this tree database wrote ``105ad51c``; the release's, made while the lane's sign-off
+ran beside it, is the one that differs, and the step where it parted is not known.
 
 Not run
 =======

@@ -58,3 +58,5 @@ release_1_0_2,moorhen_lane,signoff,128.7,0,4.5,0,0,3377.4,21729,make signoff fro
 release_1_0_2,moorhen_hdr,signoff,25.6,0,8.7,0,0,2979.0,21121,same run: SIGNOFF PASS (29 checks); port skew 27.8 ps; clock slew 29.4 ps at TT; core skew 57.1 ps; insertion 549.5 ps; IR 1.400% / 1.608%; every own check passed; make handoff passed after it; layout equal to top_backend_7 (DEF netlist and SPEF) while stage hashes differ from 5_1_grt on
 release_1_0_2,both,release,25.6,0,4.5,0,0,,,signoff --release on the databases of the release run: SIGNOFF PASS moorhen_lane (28 checks) and moorhen_hdr (30 checks; record within 2%)
 power_reduced_1_0_2,moorhen_hdr,power,,,,,,,,signoff/moorhen_hdr_reduced.toml --only power on the databases of release_1_0_2: 82.965 mW with lanes at FULL power; top 50.5 mW; block about 80.7 mW with the lane's own REDUCED 7.57 mW (estimate)
+h8diag_1,moorhen_hdr,grt,,,,0,,,,global route stage from the tree database of release_1_0_2 (scratch; 6a5ea0c's hook plus a database after pin access and after each of the 7 global_route calls): 105ad51c as top_backend_7; every checkpoint equal to h8diag_2's
+h8diag_2,moorhen_hdr,grt,,,,0,,,,same beside h8diag_1: 105ad51c; the release run's own stage had written 658c3acc from the same tree database
