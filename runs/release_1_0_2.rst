@@ -22,7 +22,9 @@ passed on the first attempt.
    handoff exit 0 2026-12-27T12:16:28Z
 
 ``make signoff`` took 3 h 50 min and ``make handoff`` 6 min, on eight threads a flow
-stage, with the lane's sign-off beside the top's back end and no other build on the machine. An
+stage, with the lane's sign-off beside the top's back end and no other build on the machine; own
+checks on the working checkout's build (clock targets, size targets, flat timing and the
+``REDUCED`` power) ran beside the last minutes of the top's global route stage. An
 earlier clean run of 6dd47be (``rel1_0_2_partial``, ``runs/top_power_grid_repeat.rst``) was
 ended during the top's hold ECO and not resumed, so this run is the release.
 
@@ -195,8 +197,9 @@ After the release, the stage was run twice more side by side from the release's 
 database written after the pin access step and after each of the seven ``global_route`` calls).
 The two runs agreed at every one of those eight points and both ended with ``105ad51c``, the
 hash of ``top_backend_7`` and of the ended clean build of 6dd47be. So four of five runs of the
-stage from this tree database wrote ``105ad51c``; the release's, made while the lane's sign-off
-ran beside it, is the one that differs, and the step where it parted is not known.
+stage from this tree database wrote ``105ad51c``; the release's, whose last minutes shared the
+machine with those own checks, is the one that differs, and the step where it parted is not
+known.
 
 Not run
 =======
