@@ -101,11 +101,15 @@ set_case_analysis 0 [get_ports scan_in]
 # clock, because a chain may end on a ring or synchroniser flop.
 set_max_delay 888.889 -ignore_clock_latency -to [get_ports scan_out]
 
-# Both resets are asynchronous and reach the clear pins of the reset synchronisers here and
-# in the lanes. core_rst_n also forces the merged outputs and the ratio strobe low through
-# the core synchroniser. Each is bounded by one period of its fastest clock, with no hold
-# or removal check.
+# Both resets are asynchronous and reach only clear pins, with no hold or removal check.
+# core_rst_n clears the ring-clock release that the top's and the lanes' core reset follow,
+# and through it forces the merged outputs and the ratio strobe low. It is bounded by one
+# pll_a period.
 set_max_delay 888.889 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
-set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
+
+# ring_rst_n reaches the ring reset synchroniser of all five segments. Its bound of 2 ns,
+# a fifth of a ring_clk period, keeps their sight of one release within one ring edge, so
+# that every segment takes a command on the fifth edge after the rise.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]

@@ -83,9 +83,11 @@ set_max_delay 888.889 -ignore_clock_latency -to [get_ports scan_out]
 set_max_delay 888.889 -ignore_clock_latency -from [get_ports rate_sel]
 set_false_path -hold -from [get_ports rate_sel]
 
-# Both resets are asynchronous and reach only the clear pins of the reset synchronisers.
-# Each is bounded by one period of its fastest clock, with no removal check.
+# Both resets are asynchronous and reach only the clear pins of the reset synchronisers,
+# with no removal check. core_rst_n is bounded by one pll_a period. ring_rst_n takes half
+# of the block's 2 ns, which keeps the five ring segments' sight of a release within one
+# ring edge.
 set_max_delay 888.889 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
-set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]

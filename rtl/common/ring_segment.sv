@@ -2,12 +2,18 @@ module ring_segment #(
   parameter int                            WIDTH          = 32,
   parameter int                            CONFIG_BITS    = 12,
   parameter logic [CONFIG_BITS-1:0]        CONFIG_DEFAULT = '0,
-  parameter logic [WIDTH-CONFIG_BITS-1:0]  STATUS_DEFAULT = '0
+  parameter logic [WIDTH-CONFIG_BITS-1:0]  STATUS_DEFAULT = '0,
+  // 1: at the end of a core reset the core copies the ring's values of the ring edge on which
+  // core_released rises, rather than those of its own reset edges
+  parameter bit                            SNAPSHOT       = 1'b0
 ) (
   input  logic                         ring_clock,
   input  logic                         ring_reset_n,
   input  logic                         core_clk,
   input  logic                         core_reset_n,
+  input  logic                         core_rst_n,
+  input  logic                         core_released,
+  input  logic                         test_mode,
   input  logic                         ring_si,
   output logic                         ring_so,
   input  logic                         ring_shift,
@@ -41,6 +47,13 @@ module ring_segment #(
   logic                   capture_take;
   logic                   capture_ack_q;
   logic [WIDTH-1:0]       hold_q;
+  logic [CONFIG_BITS-1:0] ring_value;
+  logic [CONFIG_BITS-1:0] reset_copy;
+  logic                   core_running_ring;
+  logic                   core_stopped_q;
+  logic                   core_stopped_d_q;
+  logic                   core_stop_edge;
+  logic                   capture_live_q;
 
   // command window
   // the extra stage keeps commands out for three ring_clk cycles after ring_rst_n rises
@@ -78,7 +91,10 @@ module ring_segment #(
     end
   end
 
-  assign ring_config = ring_config_q;
+  // the ring registers as a ring reset leaves them, from the moment that it is asserted
+  assign ring_value = ring_reset_n ? ring_config_q : CONFIG_DEFAULT;
+
+  assign ring_config = ring_value;
 
   // update request, ring side
   // an update that meets a handshake in progress waits in the pending flag, so that the
@@ -106,9 +122,30 @@ module ring_segment #(
     .q    (update_ack_ring)
   );
 
+  // ring domain view of the core reset
+  reset_sync u_reset_core (
+    .clk        (ring_clock),
+    .async_rst_n(core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n      (core_running_ring)
+  );
+
+  // The core clock stops within a core cycle of the fall of core_rst_n and restarts only after
+  // it has risen, which is at least 20 ns later. The second ring edge after the fall, marked
+  // here, therefore always meets the core stopped, with the hold register still.
+  always_ff @(posedge ring_clock) begin
+    core_stopped_q <= ~core_running_ring;
+    core_stopped_d_q <= core_stopped_q;
+  end
+
+  assign core_stop_edge = core_stopped_q & ~core_stopped_d_q;
+
   // capture request, ring side
+  // A capture that a core reset meets before the core has answered loads the hold register,
+  // the image of the last core cycle before the reset, at that edge. A capture made while the
+  // ring sees the core in reset waits for the core's answer after the reset.
   assign capture_start = (capture_command | capture_pending_q) & ~capture_request_q & ~capture_ack_ring;
-  assign capture_load = capture_request_q & capture_ack_ring;
+  assign capture_load = capture_request_q & (capture_ack_ring | (core_stop_edge & capture_live_q));
 
   always_ff @(posedge ring_clock) begin
     if (!ring_reset_n) begin
@@ -121,6 +158,12 @@ module ring_segment #(
       end else if (capture_load) begin
         capture_request_q <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge ring_clock) begin
+    if (capture_start) begin
+      capture_live_q <= ~core_stopped_q;
     end
   end
 
@@ -151,10 +194,35 @@ module ring_segment #(
     end
   end
 
-  // the copy also runs on the edges of a core reset, so that the core leaves the reset on
-  // the ring's values, and an update in flight is copied once more afterwards
+  // The copy also runs on the edges of a core reset, so that the core leaves the reset on the
+  // ring's values, and an update in flight is copied once more afterwards.
+  generate
+    if (SNAPSHOT) begin : g_snapshot
+      // The ring's values at the ring edge on which core_rst_n rises: the same edge as the
+      // clock selection of the muxes, which open only after it.
+      logic [CONFIG_BITS-1:0] snapshot_q;
+
+      always_ff @(posedge ring_clock) begin
+        if (!core_released) begin
+          snapshot_q <= ring_value;
+        end
+      end
+
+      assign reset_copy = snapshot_q;
+    end else begin : g_direct
+      // only the snapshot reads the release
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic unused_release;
+      assign unused_release = core_released;
+      /* verilator lint_on UNUSEDSIGNAL */
+      assign reset_copy = ring_value;
+    end
+  endgenerate
+
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n || update_take) begin
+    if (!core_reset_n) begin
+      core_config_q <= reset_copy;
+    end else if (update_take) begin
       core_config_q <= ring_config_q;
     end
   end
@@ -181,9 +249,11 @@ module ring_segment #(
     end
   end
 
-  // status and configuration from one core cycle
+  // Status and configuration from one core cycle: the hold register follows them in every
+  // core cycle and stands still from the take until the ring has loaded it. It also stands
+  // still while the core clock is stopped by a core reset.
   always_ff @(posedge core_clk) begin
-    if (capture_take) begin
+    if (!capture_ack_q) begin
       hold_q <= {status, core_config_q};
     end
   end

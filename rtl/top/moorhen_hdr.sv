@@ -89,6 +89,8 @@ module moorhen_hdr (
   logic             ring_reset_n;
   logic             rate_sel;
   logic             rate_selected;
+  logic             core_go_n;
+  logic             core_released;
 
   logic [27:0]      top_config;
   // only clk_sel is read from the ring registers
@@ -148,13 +150,15 @@ module moorhen_hdr (
   logic [3:0][3:0]  out_flags;
 
   // clocks and resets
+  // The top and the lanes take the core reset from its release in rate_control, at a ring edge,
+  // so that their muxes open only on the selection of that edge.
   level_clocking u_clocking (
     .pll_a       (pll_a),
     .pll_b       (pll_b),
     .ring_clk    (ring_clk),
     .scan_clk    (scan_clk),
     .test_mode   (test_mode),
-    .core_rst_n  (core_rst_n),
+    .core_rst_n  (core_go_n),
     .ring_rst_n  (ring_rst_n),
     .rate_sel    (rate_sel),
     .core_clk    (core_clk),
@@ -167,12 +171,16 @@ module moorhen_hdr (
   ring_segment #(
     .WIDTH         (64),
     .CONFIG_BITS   (28),
-    .CONFIG_DEFAULT({8'd92, 4'd2, 8'd88, 6'd0, 1'b0, 1'b0})
+    .CONFIG_DEFAULT({8'd92, 4'd2, 8'd88, 6'd0, 1'b0, 1'b0}),
+    .SNAPSHOT      (1'b1)
   ) u_ring (
     .ring_clock  (ring_clock),
     .ring_reset_n(ring_reset_n),
     .core_clk    (core_clk),
     .core_reset_n(core_reset_n),
+    .core_rst_n  (core_go_n),
+    .core_released(core_released),
+    .test_mode   (test_mode),
     .ring_si     (ring_si),
     .ring_so     (ring_link[0]),
     .ring_shift  (ring_shift),
@@ -191,7 +199,7 @@ module moorhen_hdr (
     .pll_b       (pll_b),
     .scan_clk    (scan_clk),
     .ring_clk    (ring_clk),
-    .core_rst_n  (core_rst_n),
+    .core_rst_n  (core_go_n),
     .ring_rst_n  (ring_rst_n),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
@@ -234,7 +242,7 @@ module moorhen_hdr (
     .pll_b       (pll_b),
     .scan_clk    (scan_clk),
     .ring_clk    (ring_clk),
-    .core_rst_n  (core_rst_n),
+    .core_rst_n  (core_go_n),
     .ring_rst_n  (ring_rst_n),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
@@ -277,7 +285,7 @@ module moorhen_hdr (
     .pll_b       (pll_b),
     .scan_clk    (scan_clk),
     .ring_clk    (ring_clk),
-    .core_rst_n  (core_rst_n),
+    .core_rst_n  (core_go_n),
     .ring_rst_n  (ring_rst_n),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
@@ -320,7 +328,7 @@ module moorhen_hdr (
     .pll_b       (pll_b),
     .scan_clk    (scan_clk),
     .ring_clk    (ring_clk),
-    .core_rst_n  (core_rst_n),
+    .core_rst_n  (core_go_n),
     .ring_rst_n  (ring_rst_n),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
@@ -557,7 +565,9 @@ module moorhen_hdr (
     .test_mode     (test_mode),
     .ring_clk_sel  (ring_config[0]),
     .rate_sel      (rate_sel),
-    .selected      (rate_selected)
+    .selected      (rate_selected),
+    .core_go_n     (core_go_n),
+    .core_released (core_released)
   );
 
   // north edge outputs

@@ -8,7 +8,9 @@ module rate_control (
   input  logic test_mode,
   input  logic ring_clk_sel,
   output logic rate_sel,
-  output logic selected
+  output logic selected,
+  output logic core_go_n,
+  output logic core_released
 );
 
   logic       rate_sel_sync;
@@ -20,6 +22,7 @@ module rate_control (
   logic       selected_ring;
   logic [2:0] running_q;
   logic       rate_sel_q;
+  logic       release_q;
 
   // The synchroniser runs through the reset edges, so that the core starts from the selection
   // that the muxes were given.
@@ -57,6 +60,22 @@ module rate_control (
 
   assign selected = selected_q;
 
+  // The core reset of every level, released at the first ring edge after core_rst_n rises.
+  // That edge is the one moment at which rate_sel and the top's copy of the ring registers
+  // are taken, and every mux opens only after it. One stage, because the release only clears
+  // further synchronisers (two stages in each PLL domain) and freezes registers that are read
+  // a ring period later or more.
+  always_ff @(posedge ring_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      release_q <= 1'b0;
+    end else begin
+      release_q <= 1'b1;
+    end
+  end
+
+  assign core_go_n = release_q | test_mode;
+  assign core_released = release_q;
+
   // ring domain view of the core reset
   reset_sync u_reset_core_ring (
     .clk        (ring_clock),
@@ -85,11 +104,11 @@ module rate_control (
   end
 
   // The muxes take their request from one ring-domain register, so that only one foreign
-  // signal reaches their synchronisers. It follows the ring's clk_sel while the core clock is
-  // stopped by a core reset, holds that value until the core has taken it over, and keeps the
-  // running selection through a ring reset.
+  // signal reaches their synchronisers. It follows the ring's clk_sel while the core reset
+  // is held, as a ring reset leaves it, holds the value of the release edge until the core
+  // has taken it over, and keeps the running selection through a ring reset.
   always_ff @(posedge ring_clock) begin
-    if (!core_running_n) begin
+    if (!release_q) begin
       rate_sel_q <= ring_clk_sel;
     end else if (running_q[2]) begin
       rate_sel_q <= selected_ring;
