@@ -84,7 +84,7 @@ before the strobe, every level restarts on the new PLL when the reset ends, whet
 before ``rate_sel`` changed, while the old branch was still open, with both closed or after the new
 one had opened. The reset has its usual effect otherwise (Moorhen-HDR specification, core reset):
 it lasts at least 20 ns, readout may resume 24 ns after ``core_rst_n`` rises, and the next strobe
-comes at the next ``tg_frame_end`` with ratio code 32. ``clk_sel`` must not be updated in the 30 ns
+comes at the next ``tg_frame_end``, stepped from ``L = 0``. ``clk_sel`` must not be updated in the 30 ns
 after ``core_rst_n`` rises.
 
 Stopped PLL
@@ -96,7 +96,9 @@ ring with ``ring_update`` (the ring runs on ``ring_clk``), then hold ``core_rst_
 20 ns. During the reset ``rate_sel`` takes the new ``clk_sel`` and every mux closes both branches,
 including a branch whose PLL has stopped low. The muxes open on ``pll_a`` when the reset ends, and
 readout may resume 24 ns later. The same steps with ``clk_sel`` = 1 leave a stopped ``pll_a``,
-which has not been simulated.
+which has not been simulated. The recovery needs the stopped PLL to rest low. A PLL that stops
+high cannot be left this way, because the clock gate of its branch keeps its output high for as
+long as the clock is high, and the mux output with it.
 
 Measured times
 ==============

@@ -139,7 +139,7 @@ Second review
    * - S4
      - After a core reset the lanes scaled by 1x while the sensor still integrated at the old ratio, without a flag.
      - serious
-     - Sets are flagged invalid until thresholds after the first strobe are taken. ``L = 0`` is strobed at the next frame end without a pass.
+     - Sets are flagged invalid until thresholds after the first strobe are taken. The next frame end strobes the step from ``L = 0``.
      - bench run ``test=core_reset``
    * - S5
      - The loop compared merged statistics that do not change with the ratio, so ``L`` ran to a limit.

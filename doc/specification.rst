@@ -170,10 +170,10 @@ is 0.
 Thresholds
 ----------
 
-On each accepted set with ``rd_sof`` high, the lane copies ``th_ratio``, ``th_lo``, ``th_hi``,
-``th_recip`` and ``th_valid`` from its inputs into the values in use, before that set is
-processed. They stay until the next accepted ``rd_sof``. A core reset sets them to the entry for
-``L = 0`` with ``th_valid`` 0.
+The lane samples ``th_ratio``, ``th_lo``, ``th_hi``, ``th_recip`` and ``th_valid`` with the
+readout. On each accepted set with ``rd_sof`` high it copies the values sampled at the same edge
+into the values in use, before that set is processed. They stay until the next accepted
+``rd_sof``. A core reset sets them to the entry for ``L = 0`` with ``th_valid`` 0.
 
 Top function
 ============
@@ -213,7 +213,7 @@ Frame sequence
 --------------
 
 1. ``tg_frame_start`` opens the frame. The binned count ``N`` is cleared and counts every
-   accepted binned set of the four lanes.
+   binned set that the banks count (a dropped set is not in ``N``).
 2. The pass starts once ``tg_frame_end`` has arrived and the ``hb_eof`` of every lane has passed
    its banks' write stage.
 3. The pass reads word ``w`` of the eight banks in one cycle for ``w`` = 0 to 127, sums the four
@@ -225,7 +225,7 @@ Frame sequence
 5. ``L`` is stepped, the ratio strobed and the thresholds loaded.
 
 A ``tg_frame_end`` that arrives with no frame open (the partial frame after a core reset, or a
-frame that started during the clear) takes no pass. ``L`` is then kept and strobed at once. A
+frame that started during the clear) takes no pass, and the ratio step runs at once. A
 ``tg_frame_start`` while a frame is open or ending, and a ``tg_frame_end`` while a frame is ending,
 are ignored. The sensor's timing rules exclude both.
 
@@ -298,6 +298,8 @@ Timing rules for the sensor
      - at least 300 core cycles plus 60 ns
    * - next ``tg_frame_start`` after a strobe
      - at least 60 ns
+   * - ``tg_frame_end`` after its ``tg_frame_start``
+     - at least one cycle
 
 The 300 cycles are the ratio latency. A frame's last bins reach the banks about 20 cycles after
 ``tg_frame_end``, the pass takes 128 cycles and the step and strobe about 10, so the strobe comes
@@ -337,16 +339,17 @@ stopped PLL, ``clk_sel`` is written over the ring first.
 After ``core_rst_n`` rises the mux opens the requested branch and the core reset releases two core
 edges later. The core then:
 
-- clears every pipeline, the bank logic, ``N``, ``drop_count`` and the ratio state (``L = 0``),
-  and sets ``tg_ratio`` to 32 and the thresholds driven to the lanes to the ``L = 0`` entry
-  without a strobe,
+- clears every pipeline, the bank logic, ``N``, ``drop_count``, ``P`` and ``M`` and the ratio
+  state (``L = 0``), and sets ``tg_ratio`` to 32 and the thresholds driven to the lanes to the
+  ``L = 0`` entry without a strobe,
 - takes the ring's current values, as a ring update does,
 - clears all eight banks in 128 cycles,
 - accepts sets from the first cycle after its reset ends, which is at most 24 ns after
   ``core_rst_n`` rises (sets sampled earlier may be dropped),
 - counts bins from the first ``tg_frame_start`` after the clear,
-- flags merged sets invalid until each lane takes thresholds after the first strobe, and strobes
-  ``L = 0`` at the next ``tg_frame_end`` without a pass.
+- flags merged sets invalid until each lane takes thresholds after the first strobe,
+- strobes at the next ``tg_frame_end`` by the ratio step from ``L = 0``, with a pass (at ``N = 0``)
+  only for a frame opened after the clear.
 
 The minimum length of ``core_rst_n`` low is 20 ns.
 
