@@ -161,9 +161,11 @@ module ring_segment #(
     end
   end
 
+  // taken from the synchroniser's output, which falls with core_rst_n, so that a capture
+  // sampled after the fall waits for the core
   always_ff @(posedge ring_clock) begin
     if (capture_start) begin
-      capture_live_q <= ~core_stopped_q;
+      capture_live_q <= core_running_ring;
     end
   end
 
