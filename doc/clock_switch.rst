@@ -79,23 +79,28 @@ Core reset during a switch
 ==========================
 
 A core reset may come at any point of a switch. While ``core_rst_n`` is low both branches of every
-mux are closed and ``rate_sel`` follows the ring's ``clk_sel`` directly. Since the ring was written
-before the strobe, every level restarts on the new PLL when the reset ends, whether the reset came
+mux are closed and ``rate_sel`` follows the ring's ``clk_sel``. The top releases the core reset of
+every level at the first ``ring_clk`` edge after ``core_rst_n`` rises, and ``rate_sel`` keeps the
+value of that edge. Every mux opens only after it, so each opens once, on that value. Since the
+ring was written before the strobe, every level restarts on the new PLL, whether the reset came
 before ``rate_sel`` changed, while the old branch was still open, with both closed or after the new
 one had opened. The reset has its usual effect otherwise (Moorhen-HDR specification, core reset):
 it lasts at least 20 ns, readout may resume 24 ns after ``core_rst_n`` rises, and the next strobe
-comes at the next ``tg_frame_end``, stepped from ``L = 0``. ``clk_sel`` must not be updated in the 30 ns
-after ``core_rst_n`` rises.
+comes at the next ``tg_frame_end``, stepped from ``L = 0``. ``clk_sel`` must not be updated in the
+30 ns after ``core_rst_n`` rises.
 
 Stopped PLL
 ===========
 
 If the PLL in use stops, every core clock stops with it and no strobe follows, so the ring alone
 cannot move the block. To leave a stopped ``pll_b`` in ``REDUCED``, write ``clk_sel`` = 0 over the
-ring with ``ring_update`` (the ring runs on ``ring_clk``), then hold ``core_rst_n`` low for at least
-20 ns. During the reset ``rate_sel`` takes the new ``clk_sel`` and every mux closes both branches,
-including a branch whose PLL has stopped low. The muxes open on ``pll_a`` when the reset ends, and
-readout may resume 24 ns later. The same steps with ``clk_sel`` = 1 leave a stopped ``pll_a``,
+ring, then hold ``core_rst_n`` low for at least 20 ns. The ring runs on ``ring_clk``, but a
+``ring_capture`` cannot complete while the core clock is stopped, so the write shifts in the whole
+192-bit image with every field given (192 ``ring_shift`` cycles, without ``ring_capture``) and
+ends with ``ring_update`` after 8 idle cycles. During the reset ``rate_sel`` takes the new
+``clk_sel`` and every mux closes both branches, including a branch whose PLL has stopped low. The
+muxes open on ``pll_a`` after the release edge, and readout may resume 24 ns after
+``core_rst_n`` rises. The same steps with ``clk_sel`` = 1 leave a stopped ``pll_a``,
 which has not been simulated. The recovery needs the stopped PLL to rest low. A PLL that stops
 high cannot be left this way, because the clock gate of its branch keeps its output high for as
 long as the clock is high, and the mux output with it.

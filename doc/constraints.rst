@@ -246,11 +246,13 @@ clock groups keep these paths, so the bounds stay in force.
    * - ``ring_clk``
      - core clock
      - one core period
-     - update and capture requests, ring registers copied after the update request
+     - update and capture requests, ring registers copied after the update request or at a core
+       reset, and at the top the released core reset
    * - ``ring_clk``
      - other PLL (top)
      - one period of that PLL
-     - ``clk_sel`` on ``rate_sel`` while the core is in reset
+     - ``clk_sel`` on ``rate_sel`` while the core is in reset, and the released core reset into
+       the switch's reset synchronisers of every level
    * - core clock
      - ``ring_clk``
      - 10000
@@ -262,11 +264,13 @@ clock groups keep these paths, so the bounds stay in force.
    * - port ``core_rst_n``
      - reset synchronisers
      - 888.889
-     - asynchronous core reset, at the top also the forced-low outputs
+     - asynchronous core reset, at the top into its ring-clock release and through it the
+       forced-low outputs
    * - port ``ring_rst_n``
      - ring reset synchroniser
-     - 10000
-     - asynchronous ring reset
+     - 2000 (top), 1000 (lane)
+     - asynchronous ring reset, bounded to a fifth of a ``ring_clk`` period so that the five
+       segments see one release within one ring edge
 
 In ``SHIFT`` both resets are bounded by 10000 ps, because every synchroniser runs on ``scan_clk``
 there and ``test_mode`` holds the synchronised resets inactive.

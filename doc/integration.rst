@@ -316,8 +316,8 @@ arrival at the top's registers. Every ``-min`` delay is 0. Inputs are driven by
      - at most 10000
    * - ``ring_rst_n``
      - in
-     - at most 10000, unclocked
-     - at most 10000, unclocked
+     - at most 2000, unclocked
+     - at most 2000, unclocked
      - at most 10000
 
 In ``SHIFT`` every budget is against ``scan_clk``. ``test_mode`` and ``scan_en`` are held at 0 in
@@ -346,7 +346,8 @@ domain that they clear.
    * - ``ring_rst_n``
      - 20 ns
      - ring shift flops and ring registers at their defaults, traffic runs on
-     - ring commands ignored for 3 ``ring_clk`` cycles after the rise
+     - ring commands ignored for 3 ``ring_clk`` cycles after the rise, the first command on the
+       fifth ``ring_clk`` edge after the rise or later
 
 ``clk_sel`` must not be updated in the 30 ns after ``core_rst_n`` rises. The full behaviour of each
 reset is in the specification (Moorhen-HDR specification, resets).
@@ -377,7 +378,8 @@ bit shifted in and also the first bit out after a capture, the stream holds:
 A write is a read-modify-write, because an update copies every configuration bit of every
 segment:
 
-1. Pulse ``ring_capture`` and leave 8 idle cycles.
+1. Pulse ``ring_capture`` and leave 8 idle cycles. A capture made while ``core_rst_n`` is low
+   needs until 60 ns after the rise of ``core_rst_n`` instead, if that is later.
 2. Shift 192 times with ``ring_shift``, reading each bit from ``ring_so`` and driving the new value
    of the same stream bit on ``ring_si``.
 3. Leave 8 idle cycles and pulse ``ring_update``. The core takes the new values within 100 ns.

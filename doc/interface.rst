@@ -310,12 +310,17 @@ Where requests meet
      - all status bits come from one core cycle, so ``ratio_l`` reads the old or the new ``L``, never a mix
    * - ``ring_update`` while ``core_rst_n`` is low
      - the core takes the new values when its reset ends, and the clock muxes restart on the new ``clk_sel``
+   * - ``ring_rst_n`` asserted while ``core_rst_n`` is low
+     - the core leaves its reset on the defaults, and the clock muxes restart on ``pll_a``
    * - ``ring_update`` of ``clk_sel`` in the 30 ns after ``core_rst_n`` rises
-     - not allowed: the muxes may restart on either value while the core keeps the other until the next strobe
+     - not allowed: the block may restart on either value
    * - ``ring_update`` of ``clk_sel`` 30 ns or more after ``core_rst_n`` rises
      - takes effect at the next strobe, like any other update
+   * - ``core_rst_n`` falling after a ``ring_capture``
+     - the shift flops load the image of the last core cycle before the reset, within the 8 cycles
    * - ``ring_capture`` while ``core_rst_n`` is low
-     - completes once the core reset ends
+     - completes once the core reset ends: the shift flops have loaded 60 ns after ``core_rst_n``
+       rises, and no other command may come before then
 
 Lane ports
 ==========
@@ -333,7 +338,13 @@ Lane ports
      - 1 each
      - north
      - clocks, from the top's trunks
-   * - ``core_rst_n``, ``ring_rst_n``, ``test_mode``, ``scan_en``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - north
+     - core reset from the top, asserted with the top's ``core_rst_n`` and released at a
+       ``ring_clk`` edge
+   * - ``ring_rst_n``, ``test_mode``, ``scan_en``
      - in
      - 1 each
      - north

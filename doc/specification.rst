@@ -336,13 +336,17 @@ clock mux are closed. ``mo<k>_valid``, ``mo<k>_sof``, ``mo<k>_eof``, ``mo<k>_sol
 that the ring's ``clk_sel`` names, so a block in ``REDUCED`` restarts on ``pll_b``. To leave a
 stopped PLL, ``clk_sel`` is written over the ring first.
 
-After ``core_rst_n`` rises the mux opens the requested branch and the core reset releases two core
-edges later. The core then:
+The top releases the core reset of every level at the first ``ring_clk`` edge after
+``core_rst_n`` rises. The ring's values at that edge, with a ring reset asserted before it in
+effect, give the selection of all five muxes and the top's copy of its ring registers. Each mux
+then opens the requested branch, and the core reset releases two core edges later. The core
+then:
 
 - clears every pipeline, the bank logic, ``N``, ``drop_count``, ``P`` and ``M`` and the ratio
   state (``L = 0``), and sets ``tg_ratio`` to 32 and the thresholds driven to the lanes to the
   ``L = 0`` entry without a strobe,
-- takes the ring's current values, as a ring update does,
+- takes the ring's values as a ring update does, the top those of the release edge and each lane
+  those of its reset edges,
 - clears all eight banks in 128 cycles,
 - accepts sets from the first cycle after its reset ends, which is at most 24 ns after
   ``core_rst_n`` rises (sets sampled earlier may be dropped),
@@ -360,7 +364,9 @@ While ``ring_rst_n`` is low the ring's shift flops and ring registers return to 
 Traffic, the ratio loop and the clock selection run on. The core keeps the values that it last
 took, so that a capture reads them back, until the next ``ring_update``. The ring ignores
 ``ring_shift``, ``ring_capture`` and ``ring_update`` while ``ring_rst_n`` is low and for three
-``ring_clk`` cycles after it rises. The minimum length of ``ring_rst_n`` low is 20 ns.
+``ring_clk`` cycles after it rises. Each segment releases through a synchroniser of its own, so a
+command on the fourth ``ring_clk`` edge after the rise may reach only part of the ring. The first
+command comes on the fifth edge or later. The minimum length of ``ring_rst_n`` low is 20 ns.
 
 Both resets together act as each alone.
 

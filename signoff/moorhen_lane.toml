@@ -54,7 +54,7 @@ load_ff = 4
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["FULL", "REDUCED"]
-reason = "core reset, asynchronous at the port, released through two-flop synchronisers in the pll_a, pll_b and core domains"
+reason = "core reset, asynchronous at the port, released through two-flop synchronisers in the pll_a, pll_b, core and ring domains"
 
 [[crossing]]
 scheme = "reset"
@@ -87,15 +87,15 @@ reason = "ring update and capture handshakes, each level held until the other si
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.ring_config"]
+from = ["u_ring.ring_config_q", "u_clocking.u_reset_ring.stage2_q"]
 to = ["u_ring.core_config"]
-reason = "ring registers, copied by the core only after the update request has passed its synchroniser, or during a core reset"
+reason = "ring registers, copied by the core only after the update request has passed its synchroniser, or on its reset edges, with a ring reset asserted before them in effect"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.hold_q"]
 to = ["u_ring.shift_q"]
-reason = "status hold register, loaded into the shift flops only after the capture acknowledge has passed its synchroniser"
+reason = "status hold register, loaded into the shift flops after the capture acknowledge has passed its synchroniser, or at the second ring edge after a core reset fell, when the core clock has stopped and the hold register stands still"
 
 # lockup latches, added by the chain stitch
 

@@ -223,7 +223,7 @@ module four_state_tb;
     ring_rst_n = 1'b1;
     check_from = $realtime + 24.0;
 
-    // ring commands are ignored until the fourth ring_clk edge after the release
+    // ring commands unknown on the three ring_clk edges that ignore them, low from the fourth
     fork
       begin
         repeat (3) @(posedge ring_clk);
