@@ -185,6 +185,7 @@ sim-four-state:
 # The simulations take the final netlists of both levels.
 sim-switch: lane-route top-route
 	PYTHONDONTWRITEBYTECODE=1 python3 scripts/sim/switch_sim.py
+	sh tests/check_switch_sim_fourth_edge.sh
 
 sim-scan: lane-route top-route
 	PYTHONDONTWRITEBYTECODE=1 python3 scripts/sim/scan_shift.py

@@ -1,12 +1,17 @@
 module moorhen_hdr_tb;
 
   localparam int SETS_MAX = 24576;
-  localparam int FRAMES_MAX = 64;
+  localparam int FRAMES_MAX = 160;
   localparam int RING_MAX = 256;
   localparam int QUEUE_SIZE = 64;
   localparam int LATENCY = 17;
   localparam int RATIO_LATENCY_MAX = 300;
   localparam real SWITCH_GAP_NS = 60.0;
+  localparam real RING_PERIOD = 10.0;
+  localparam real CAPTURE_LOAD_NS = 60.0;
+  localparam int CLK_SEL_BIT = 128;
+  localparam int RATE_SEL_BIT = 186;
+  localparam int FIRST_RING_EDGE = 5;
   localparam int ERRORS_MAX = 10;
 
   // frame record flags, as written by tools/gen_cases.py
@@ -30,6 +35,10 @@ module moorhen_hdr_tb;
   localparam int F_SWEEP_RING = 1 << 17;
   localparam int F_UPDATE_AFTER = 1 << 18;
   localparam int F_PLL_B_STOP = 1 << 19;
+  localparam int F_CAPTURE_THEN_RESET = 1 << 20;
+  localparam int F_CAPTURE_IN_RESET = 1 << 21;
+  localparam int F_SELECT_IN_RESET = 1 << 22;
+  localparam int F_RING_RESET_AT_RELEASE = 1 << 23;
 
   // clocks and resets
   logic pll_a = 1'b0;
@@ -200,6 +209,7 @@ module moorhen_hdr_tb;
   int split_at [4];
   int ring_split;
   longint ring_edges;
+  realtime ring_edge_time;
   longint ring_rise_edge;
   bit ring_at_negedge;
   int core_resets;
@@ -237,6 +247,12 @@ module moorhen_hdr_tb;
   // capture while the ratio steps
   int step_old;
   int step_new;
+
+  // capture in a core reset, seen on ring_so
+  bit load_watch;
+  realtime load_seen;
+  realtime load_worst;
+  int loads;
 
   function automatic longint unsigned next_random();
     random_state ^= random_state << 13;
@@ -532,7 +548,10 @@ module moorhen_hdr_tb;
     end
   endfunction
 
-  always @(posedge ring_clk) ring_edges++;
+  always @(posedge ring_clk) begin
+    ring_edges++;
+    ring_edge_time = $realtime;
+  end
 
   always @(negedge pll_a) if (!mode_b) tick();
   always @(negedge pll_b) if (mode_b) tick();
@@ -552,6 +571,8 @@ module moorhen_hdr_tb;
     #0.01;
     if (checks_on) check_quiet("core reset asserted");
   end
+
+  always @(ring_so) if (load_watch && load_seen < 0.0) load_seen = $realtime;
 
   // register ring
 
@@ -576,7 +597,7 @@ module moorhen_hdr_tb;
   endtask
 
   // reads all 192 bits from ring_so, bit 0 of lane 3 first, while shifting in write_value or,
-  // with circular set, the bits read
+  // with circular set, the bits read with those of write_value flipped
   task automatic ring_transfer(input bit capture_first, input bit circular, input logic [191:0] write_value,
                                input bit update_after, output logic [191:0] read_value);
     bit serial_out;
@@ -592,7 +613,7 @@ module moorhen_hdr_tb;
       ring_shift = 1;
       ring_capture = 0;
       ring_update = 0;
-      ring_si = circular ? serial_out : write_value[bit_index];
+      ring_si = circular ? serial_out ^ write_value[bit_index] : write_value[bit_index];
     end
     ring_idle(8);
     if (update_after) begin
@@ -679,21 +700,26 @@ module moorhen_hdr_tb;
     ring_rise_edge = ring_edges;
   endtask
 
-  // the commands sampled on the first three ring_clk edges after the ring reset get junk; the
-  // caller's next command is then sampled on the fourth, the first that the ring may take
+  // The commands sampled on the first three ring_clk edges after the ring reset get junk and the
+  // fourth gets none, because each segment releases through its own synchroniser and a command
+  // there may reach only part of the ring. The caller's next command is sampled on the fifth.
   task automatic ring_after_reset();
     forever begin
+      longint edge_number;
       @(negedge ring_clk);
       ring_shift = 0;
       ring_capture = 0;
       ring_update = 0;
-      if (ring_edges >= ring_rise_edge + 3) break;
-      case (next_random() % 3)
-        0: ring_shift = 1;
-        1: ring_capture = 1;
-        default: ring_update = 1;
-      endcase
-      ring_si = 1'(next_random());
+      edge_number = ring_edges - ring_rise_edge + 1;
+      if (edge_number >= FIRST_RING_EDGE) break;
+      if (edge_number <= 3) begin
+        case (next_random() % 3)
+          0: ring_shift = 1;
+          1: ring_capture = 1;
+          default: ring_update = 1;
+        endcase
+        ring_si = 1'(next_random());
+      end
     end
     ring_at_negedge = 1;
   endtask
@@ -915,6 +941,161 @@ module moorhen_hdr_tb;
                  $sformatf("%s %0.1f ns after a ring %s", reset_name, offset_tenths() / 10.0 + jitter, command_name));
   endtask
 
+  task automatic wait_until(input realtime moment);
+    if ($realtime < moment) #(moment - $realtime);
+  endtask
+
+  // A capture, then a core reset that falls offset after the capture's edge. The read after the
+  // 8 idle cycles must give the image from before the reset, and goes back with one field changed
+  // (the difference of the record's two vectors) before the update.
+  task automatic capture_then_reset();
+    logic [191:0] value;
+    logic [191:0] change;
+    realtime offset;
+    realtime length;
+    bit unused;
+    offset = offset_tenths() / 10.0;
+    length = field(record, 120, 8);
+    change = ring_table[field(record, 48, 8)] ^ ring_table[field(record, 56, 8)];
+    wait_blanking();
+    ring_cycle(0, 1, 0, 0, unused);
+    @(posedge ring_clk);
+    fork
+      begin
+        ring_idle(8);
+        ring_transfer(0, 1, change, 1, value);
+      end
+      begin
+        #offset;
+        core_reset_start();
+        #length;
+        core_reset_end();
+      end
+    join
+    compare_ring(value, ring_table[field(record, 56, 8)],
+                 $sformatf("read after a capture and a core reset %0.1f ns after it, %0.0f ns long", offset, length));
+    ring_transfer(1, 1, '0, 0, value);
+    compare_ring(value, ring_table[field(record, 64, 8)],
+                 $sformatf("capture after the update that followed a core reset %0.1f ns after a capture", offset));
+  endtask
+
+  // A capture lead after the fall of core_rst_n, which rises delay after the capture's edge. The
+  // shift flops hold the complement of the expected image first, which makes the load show on
+  // ring_so. The read starts on the first edge that is 60 ns or more after the rise and 9 or more
+  // edges after the capture.
+  task automatic capture_in_reset();
+    logic [191:0] expect_value;
+    logic [191:0] value;
+    realtime lead;
+    realtime delay;
+    realtime rise;
+    int idle;
+    bit unused;
+    lead = field(record, 120, 8) / 10.0;
+    delay = offset_tenths() / 10.0;
+    expect_value = ring_table[field(record, 56, 8)];
+    idle = 9;
+    while (idle * RING_PERIOD < delay + CAPTURE_LOAD_NS) idle++;
+    wait_blanking();
+    ring_transfer(0, 0, ~expect_value, 0, value);
+    @(posedge ring_clk);
+    load_seen = -1.0;
+    load_watch = 1;
+    fork
+      begin
+        ring_idle(2);
+        ring_cycle(0, 1, 0, 0, unused);
+        ring_idle(idle - 1);
+        load_watch = 0;
+        ring_transfer(0, 1, '0, 0, value);
+      end
+      begin
+        #(3 * RING_PERIOD - lead);
+        core_reset_start();
+        #(lead + delay);
+        core_reset_end();
+        rise = $realtime;
+      end
+    join
+    checks++;
+    if (load_seen < 0.0) begin
+      error($sformatf("capture %0.1f ns into a core reset: ring_so did not change before the read", lead));
+    end else if (load_seen < rise) begin
+      error($sformatf("capture %0.1f ns into a core reset: loaded %0.1f ns before core_rst_n rose", lead,
+                      rise - load_seen));
+    end else begin
+      loads++;
+      if (load_seen - rise > load_worst) load_worst = load_seen - rise;
+      if (load_seen - rise > CAPTURE_LOAD_NS)
+        error($sformatf("capture %0.1f ns into a core reset: loaded %0.1f ns after core_rst_n rose", lead,
+                        load_seen - rise));
+    end
+    compare_ring(value, expect_value,
+                 $sformatf("read after a capture %0.1f ns into a core reset that ended %0.1f ns later", lead, delay));
+  endtask
+
+  // A write of the record's vector in a core reset in FULL, with the update on a ring edge and the
+  // rise delay later. The block must restart on the PLL that the write selects.
+  task automatic select_in_reset();
+    logic [191:0] value;
+    realtime delay;
+    bit reduced;
+    delay = offset_tenths() / 10.0;
+    reduced = ring_table[field(record, 48, 8)][CLK_SEL_BIT];
+    wait_blanking();
+    after_tick();
+    core_reset_start();
+    fork
+      ring_transfer(0, 0, ring_table[field(record, 48, 8)], 1, value);
+      begin
+        wait (ring_update);
+        @(posedge ring_clk);
+        #delay;
+        core_reset_end();
+        mode_b = reduced;
+        either_clock = 0;
+      end
+    join
+    ring_transfer(1, 1, '0, 0, value);
+    compare_ring(value, ring_table[field(record, 56, 8)],
+                 $sformatf("capture after clk_sel %0d written in a core reset that ended %0.1f ns after the update",
+                           reduced, delay));
+  endtask
+
+  // A ring reset that falls lead before the rise of a core reset, which comes phase after a ring
+  // edge. The block must leave the core reset on the defaults.
+  task automatic ring_reset_at_release();
+    logic [191:0] value;
+    realtime lead;
+    realtime phase;
+    realtime rise;
+    bit reduced;
+    string what;
+    lead = offset_tenths() / 100.0;
+    phase = field(record, 120, 8) / 10.0;
+    reduced = ring_table[field(record, 56, 8)][RATE_SEL_BIT];
+    what = $sformatf("ring reset %0.2f ns before the end of a core reset", lead);
+    wait_blanking();
+    after_tick();
+    core_reset_start();
+    rise = ring_edge_time + phase;
+    while (rise < $realtime + 20.0 + lead) rise += RING_PERIOD;
+    wait_until(rise - lead);
+    ring_rst_n = 0;
+    #lead;
+    core_reset_end();
+    mode_b = reduced;
+    either_clock = 0;
+    #(20.0 - lead);
+    ring_rst_n = 1;
+    ring_rise_edge = ring_edges;
+    ring_after_reset();
+    ring_transfer(0, 1, '0, 0, value);
+    compare_ring(value, ring_table[field(record, 48, 8)], {"shift flops after a ", what});
+    ring_transfer(1, 1, '0, 0, value);
+    compare_ring(value, ring_table[field(record, 56, 8)], {"capture after a ", what});
+  endtask
+
   task automatic play_frame(input int number);
     logic [191:0] value;
     bit reduced;
@@ -923,6 +1104,33 @@ module moorhen_hdr_tb;
 
     if ((flags & (F_SWEEP_UPDATE | F_SWEEP_CAPTURE)) != 0) begin
       sweep_point();
+      return;
+    end
+
+    // a point between frames starts after any switch at the strobe before it
+    if ((flags & (F_CAPTURE_THEN_RESET | F_CAPTURE_IN_RESET | F_SELECT_IN_RESET | F_RING_RESET_AT_RELEASE)) != 0) begin
+      wait_blanking();
+      reduced = (flags & F_REDUCED) != 0;
+      if (reduced != mode_b) begin
+        after_tick();
+        mode_b = reduced;
+        either_clock = 0;
+      end
+    end
+    if ((flags & F_CAPTURE_THEN_RESET) != 0) begin
+      capture_then_reset();
+      return;
+    end
+    if ((flags & F_CAPTURE_IN_RESET) != 0) begin
+      capture_in_reset();
+      return;
+    end
+    if ((flags & F_SELECT_IN_RESET) != 0) begin
+      select_in_reset();
+      return;
+    end
+    if ((flags & F_RING_RESET_AT_RELEASE) != 0) begin
+      ring_reset_at_release();
       return;
     end
 
@@ -1057,8 +1265,13 @@ module moorhen_hdr_tb;
     near_strobe_frames = 0;
     ring_split = -1;
     ring_edges = 0;
+    ring_edge_time = 0;
     ring_rise_edge = 0;
     ring_at_negedge = 0;
+    load_watch = 0;
+    load_seen = -1.0;
+    load_worst = 0;
+    loads = 0;
     core_resets = 0;
     resume_armed = 0;
     throughput_min = 1000000;
@@ -1143,6 +1356,9 @@ module moorhen_hdr_tb;
 
     $display("run %s: %0d checks, %0d merged sets, %0d lost in resets, %0d strobes, worst ratio latency %0d cycles",
              test_name, checks, checked_sets, lost_sets, strobes, latency_worst);
+    if (loads > 0)
+      $display("run %s: %0d captures in a core reset loaded, the latest %0.3f ns after core_rst_n rose", test_name,
+               loads, load_worst);
     if (windows > 0) $display("FIGURE lane_sets_per_kcycle %0d", throughput_min);
     if (strobes > 0) $display("FIGURE ratio_latency_cycles %0d", latency_worst);
     if (errors > 0) $display("BENCH FAIL %0d errors, the first above", errors);

@@ -18,14 +18,24 @@ LEVELS = ["", "u_lane0.", "u_lane1.", "u_lane2.", "u_lane3."]
 SHORTEST_PHASE_PS = 444.4
 PHASES = {"request-in-flight", "old-open", "both-closed", "new-open"}
 
-# one process for the mission switches, three for the sweep of core resets, each with its own
-# phase of pll_b against pll_a
+# One process for the mission switches, three for the sweep of core resets, one for clk_sel
+# written in a core reset, two for ring resets at the end of a core reset and one for the ring
+# release spread, each with its own phase of pll_b against pll_a.
 RUNS = [
     ("mission", ["+scenario=mission", "+pll_b_start=337.0"]),
     ("sweep0", ["+scenario=sweep", "+first=0", "+count=12", "+pll_b_start=211.0"]),
     ("sweep1", ["+scenario=sweep", "+first=12", "+count=12", "+pll_b_start=523.0"]),
     ("sweep2", ["+scenario=sweep", "+first=24", "+count=10", "+pll_b_start=97.0"]),
+    ("select", ["+scenario=select", "+pll_b_start=419.0"]),
+    ("release0", ["+scenario=release", "+first=0", "+count=6", "+pll_b_start=263.0"]),
+    ("release1", ["+scenario=release", "+first=6", "+count=5", "+pll_b_start=601.0"]),
+    ("spread", ["+scenario=spread", "+pll_b_start=149.0"]),
 ]
+SWEEPS = ["sweep0", "sweep1", "sweep2"]
+
+# lane whose ring reset the spread run delays, and the net that the simulation forces
+LATE_LANE = "u_lane3"
+LATE_NET = "lane3_ring_rst_n"
 
 
 def flow_netlist(level):
@@ -138,6 +148,59 @@ def without_parameters(netlists, netlist, work):
     return copies
 
 
+def separate_lane_reset(sources, netlist, work):
+    # Icarus joins a port to the net on it, so a force on the lane's ring_rst_n port would move the
+    # ring reset of every level. A copy of the top gives the lane a net of its own, driven from the
+    # top's net until the spread run forces it.
+    for index, item in enumerate(sources):
+        text = item.read_text(errors="replace")
+        start = re.search(r"^\s*module\s+moorhen_hdr\s*\(", text, re.MULTILINE)
+        if start:
+            break
+    else:
+        fail("module moorhen_hdr not found in the netlist")
+    end = re.compile(r"^\s*endmodule\b", re.MULTILINE).search(text, start.end())
+    body = text[start.end():end.start()]
+
+    instances = {plain(name): kind for kind, name in netlist.modules["moorhen_hdr"]}
+    if instances.get(LATE_LANE) in netlist.modules:
+        connection = re.compile(r"\s\\?" + LATE_LANE + r"\s*\((?:[^;])*?\.ring_rst_n\s*\(([^()]*)\)", re.DOTALL)
+        match = connection.search(body)
+        if not match or not match.group(1).strip():
+            fail(f"ring_rst_n of {LATE_LANE} not found in the netlist")
+        source = match.group(1).strip()
+        body = body[:match.start(1)] + LATE_NET + body[match.end(1):]
+    else:
+        # synthesis flattened the lanes: the lane's ring reset synchroniser is the pair of cells
+        # that read the top's ring_rst_n and run on the lane's ring clock
+        mux = re.search(r"\\" + re.escape(f"{LATE_LANE}.u_clocking.u_mux_ring.u_ao22") + r"\s*\(([^;]*)\)\s*;", body)
+        clock = mux and re.search(r"\.Y\s*\(([^()]*)\)", mux.group(1))
+        if not clock:
+            fail(f"ring clock of {LATE_LANE} not found in the netlist")
+        clock = clock.group(1).strip()
+        source = "ring_rst_n"
+        readers = 0
+
+        def rewire(statement):
+            nonlocal readers
+            pins = dict(re.findall(r"\.(\w+)\s*\(([^()]*)\)", statement.group(0)))
+            if pins.get("CLK", "").strip() != clock or source not in {value.strip() for value in pins.values()}:
+                return statement.group(0)
+            readers += 1
+            return re.sub(r"(\.\w+\s*\()\s*" + source + r"\s*\)", r"\g<1>" + LATE_NET + ")", statement.group(0))
+
+        body = re.sub(r"^\s*[\w$\\]\S*\s+[\w$\\]\S*\s*\([^;]*\)\s*;", rewire, body, flags=re.MULTILINE)
+        if readers != 2:
+            fail(f"{readers} cells of {LATE_LANE} read ring_rst_n on its ring clock, expected its synchroniser's 2")
+
+    # declared ahead of its first use, which Icarus requires
+    header = body.index(";") + 1
+    body = f"{body[:header]}\n  wire {LATE_NET};{body[header:]}  assign {LATE_NET} = {source};\n"
+    copy = work / "moorhen_hdr_lane_reset.v"
+    copy.write_text(text[:start.end()] + body + text[end.start():])
+    return sources[:index] + [copy] + sources[index + 1:]
+
+
 def launch(command, log):
     handle = open(log, "w")
     process = subprocess.Popen([str(item) for item in command], cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT,
@@ -154,11 +217,19 @@ def main():
     parser.add_argument("--register-ps", type=float, default=50.0, help="clock-to-output delay of registers")
     parser.add_argument("--jobs", type=int, default=4, help="simulations run at once, at most 4")
     parser.add_argument("--timeout", type=int, default=3600, help="wall-clock limit of each tool in seconds")
+    parser.add_argument("--only", nargs="+", choices=[label for label, _ in RUNS], help="run only these simulations")
+    parser.add_argument("--plusargs", nargs="+", default=[],
+                        help="added to every simulation, such as +first_ring_edge=4")
     arguments = parser.parse_args()
     jobs = max(1, min(arguments.jobs, 4))
+    selected = [(label, plusargs + arguments.plusargs) for label, plusargs in RUNS
+                if not arguments.only or label in arguments.only]
+    labels = [label for label, _ in selected]
 
+    # a partial run keeps its products apart, so that it leaves those of a full run alone
     require_tools("iverilog", "vvp")
-    work = BUILD / "switch"
+    base = BUILD / "switch"
+    work = base / "partial" if arguments.only or arguments.plusargs else base
     work.mkdir(parents=True, exist_ok=True)
     _, _, models = design()
     bench = require_file(ROOT / "tests" / "sim" / "switch_tb.sv", "testbench")
@@ -168,13 +239,13 @@ def main():
     if arguments.netlist:
         netlists = [require_file(item, "netlist") for item in arguments.netlist]
     elif arguments.own_synthesis:
-        netlists = [own_synthesis(work, arguments.timeout)]
+        netlists = [own_synthesis(base, arguments.timeout)]
     else:
         top, lane = flow_netlist("moorhen_hdr"), flow_netlist("moorhen_lane")
-        netlists = [item for item in (top, lane) if item] if top else [own_synthesis(work, arguments.timeout)]
+        netlists = [item for item in (top, lane) if item] if top else [own_synthesis(base, arguments.timeout)]
     netlist = Netlist(netlists)
     cell_count = probes(netlist, work / "switch_probes.svh")
-    sources = without_parameters(netlists, netlist, work)
+    sources = separate_lane_reset(without_parameters(netlists, netlist, work), netlist, work)
     for item in netlists:
         stamp = time.strftime("%Y-%m-%d %H:%M", time.localtime(item.stat().st_mtime))
         print(f"INFO: netlist {item} ({stamp})")
@@ -198,7 +269,7 @@ def main():
 
     # simulations in parallel
     start = time.monotonic()
-    pending = list(RUNS)
+    pending = list(selected)
     running = []
     outputs = {}
     try:
@@ -229,7 +300,7 @@ def main():
     longest = []
     requests = []
     covered = {}
-    for label, _ in RUNS:
+    for label in labels:
         returncode, output = outputs[label]
         if returncode != 0:
             errors.append(f"{label}: vvp exited with {returncode}")
@@ -250,17 +321,24 @@ def main():
                     level, phase = item.split("=")
                     covered.setdefault((match.group(1), level), set()).add(phase)
         print(f"INFO: {label}: {verdict or 'no verdict'}")
-    if not shortest or not longest or not requests:
+    if not shortest or ("mission" in labels and (not longest or not requests)):
         errors.append("a figure is missing from the simulation output")
     elif min(shortest) < SHORTEST_PHASE_PS:
         errors.append(f"shortest phase {min(shortest):.3f} ps, limit {SHORTEST_PHASE_PS} ps")
-    for direction in ("A-B", "B-A"):
-        for level in ("top", "lane0", "lane1", "lane2", "lane3"):
-            absent = PHASES - covered.get((direction, level), set())
-            if absent:
-                errors.append(f"no core reset met {level} in {', '.join(sorted(absent))} during {direction}")
+    if all(label in labels for label in SWEEPS):
+        for direction in ("A-B", "B-A"):
+            for level in ("top", "lane0", "lane1", "lane2", "lane3"):
+                absent = PHASES - covered.get((direction, level), set())
+                if absent:
+                    errors.append(f"no core reset met {level} in {', '.join(sorted(absent))} during {direction}")
     if errors:
         fail("\n".join(errors[:30]))
+
+    if len(selected) < len(RUNS) or arguments.plusargs:
+        extra = f" with {' '.join(arguments.plusargs)}" if arguments.plusargs else ""
+        print(f"FIGURE shortest_phase_ps {min(shortest):.3f}")
+        print(f"{NAME} PARTIAL: {', '.join(labels)} passed{extra}, which is not the whole switch check")
+        return
 
     print(f"FIGURE shortest_phase_ps {min(shortest):.3f}")
     print(f"FIGURE request_ns {max(requests):.3f}")
@@ -268,7 +346,8 @@ def main():
     print(f"FIGURE switch_sim_run_s {elapsed:.0f}")
     print(f"{NAME} PASS: {len(RUNS)} runs, shortest core clock phase {min(shortest):.3f} ps, rate_sel "
           f"{max(requests):.3f} ns after the strobe, new clock {max(longest):.3f} ns after rate_sel, core resets "
-          f"met every phase of both switches")
+          f"met every phase of both switches, every mux opened once after a select or ring reset in a core reset, "
+          f"the ring read back after a spread release")
 
 
 if __name__ == "__main__":

@@ -20,6 +20,11 @@ module switch_tb;
   localparam realtime OUTPUT_HOLD = 24000.0;
   localparam int BURST = 24;
   localparam int SWEEP_ITEMS = 34;
+  localparam int SELECT_ITEMS = 7;
+  localparam int RELEASE_ITEMS = 11;
+  localparam realtime RING_PERIOD = 10000.0;
+  localparam realtime RELEASE_LEAD = 100.0;
+  localparam realtime LANE_LATENESS = 150.0;
 
   int          errors;
   logic        checking;
@@ -44,6 +49,16 @@ module switch_tb;
   int          merged [4];
   int          merged_sof [4];
   int          merged_eof [4];
+
+  // branch enables and first gated edge of every level, counted across a core reset
+  logic        window;
+  int          opened_a [5];
+  int          opened_b [5];
+  int          first_branch [5];
+
+  // ring release spread, with lane 3's ring reset late by LANE_LATENESS
+  logic        late_ring_rst_n;
+  int          first_ring_edge;
 
   function automatic string level_name(input int level);
     if (level == 0) return "top";
@@ -129,7 +144,19 @@ module switch_tb;
         switch_time[level] = $realtime - request_time;
       end
     end
+
+    always @(posedge gate_a_enable[level]) if (window) opened_a[level]++;
+    always @(posedge gate_b_enable[level]) if (window) opened_b[level]++;
+    always @(posedge gate_a_clock[level]) if (window && first_branch[level] == 0) first_branch[level] = 1;
+    always @(posedge gate_b_clock[level]) if (window && first_branch[level] == 0) first_branch[level] = 2;
+
+    always @(gate_a_enable[level] or gate_b_enable[level]) begin
+      if (window && gate_a_enable[level] === 1'b1 && gate_b_enable[level] === 1'b1)
+        error($sformatf("%s has both branch enables high", level_name(level)));
+    end
   end
+
+  always @(ring_rst_n) late_ring_rst_n <= #(LANE_LATENESS) ring_rst_n;
 
   always @(posedge tg_ratio_strobe) begin
     strobes++;
@@ -228,11 +255,18 @@ module switch_tb;
   // register ring: clk_sel and the default of every other configuration field
   task automatic ring_write(input bit clk_sel);
     logic [191:0] value;
+    logic [191:0] unused;
     value = '0;
     value[155:128] = {8'd92, 4'd2, 8'd88, 6'd0, 1'b0, clk_sel};
     for (int lane = 0; lane < 4; lane++) value[96 - 32 * lane +: 12] = 12'd4095;
+    ring_load(value, unused);
+  endtask
+
+  // shifts value in, bit 0 first, while reading the bits that come out, and updates
+  task automatic ring_load(input logic [191:0] value, output logic [191:0] seen);
     for (int bit_index = 0; bit_index < 192; bit_index++) begin
       @(negedge ring_clk);
+      seen[bit_index] = ring_so;
       ring_shift = 1'b1;
       ring_si = value[bit_index];
     end
@@ -244,6 +278,36 @@ module switch_tb;
     @(negedge ring_clk);
     ring_update = 1'b0;
     repeat (12) @(negedge ring_clk);
+  endtask
+
+  // reads the shift flops from ring_so, bit 0 first, and shifts them round once
+  task automatic ring_read(output logic [191:0] value);
+    for (int bit_index = 0; bit_index < 192; bit_index++) begin
+      @(negedge ring_clk);
+      value[bit_index] = ring_so;
+      ring_shift = 1'b1;
+      ring_si = ring_so;
+    end
+    @(negedge ring_clk);
+    ring_shift = 1'b0;
+    ring_si = 1'b0;
+    repeat (8) @(negedge ring_clk);
+  endtask
+
+  task automatic compare_ring(input logic [191:0] seen, input logic [191:0] expected, input logic [191:0] mask,
+                              input string when);
+    if ((seen & mask) !== (expected & mask)) begin
+      error($sformatf("%s: ring read %h, expected %h", when, seen & mask, expected & mask));
+      if ((seen[191:128] & mask[191:128]) !== (expected[191:128] & mask[191:128]))
+        $display("INFO: top segment read %h, expected %h", seen[191:128] & mask[191:128],
+                 expected[191:128] & mask[191:128]);
+      for (int lane = 0; lane < 4; lane++)
+        if ((seen[96 - 32 * lane +: 32] & mask[96 - 32 * lane +: 32]) !==
+            (expected[96 - 32 * lane +: 32] & mask[96 - 32 * lane +: 32]))
+          $display("INFO: lane %0d segment read %h, expected %h", lane,
+                   seen[96 - 32 * lane +: 32] & mask[96 - 32 * lane +: 32],
+                   expected[96 - 32 * lane +: 32] & mask[96 - 32 * lane +: 32]);
+    end
   endtask
 
   // the rate of every level, from the period of its core clock
@@ -324,6 +388,35 @@ module switch_tb;
     core_rst_n = 1'b1;
     #OUTPUT_HOLD;
     top_cycles(4);
+  endtask
+
+  // branch counts across a core reset
+
+  task automatic open_window();
+    for (int level = 0; level < 5; level++) begin
+      opened_a[level] = 0;
+      opened_b[level] = 0;
+      first_branch[level] = 0;
+    end
+    window = 1'b1;
+  endtask
+
+  // every level opened the branch of to_b once, the other one never, and ran from it first
+  task automatic close_window(input bit to_b, input string when);
+    string names [3];
+    int failed;
+    names = '{"no branch", "pll_a", "pll_b"};
+    window = 1'b0;
+    failed = errors;
+    for (int level = 0; level < 5; level++) begin
+      if ((to_b ? opened_b[level] : opened_a[level]) != 1 || (to_b ? opened_a[level] : opened_b[level]) != 0)
+        error($sformatf("%s: %s opened pll_a %0d and pll_b %0d times, expected %s once", when, level_name(level),
+                        opened_a[level], opened_b[level], to_b ? "pll_b" : "pll_a"));
+      if (first_branch[level] != (to_b ? 2 : 1))
+        error($sformatf("%s: first gated edge of %s from %s, expected %s", when, level_name(level),
+                        names[first_branch[level]], to_b ? "pll_b" : "pll_a"));
+    end
+    if (errors == failed) $display("INFO: %s: every level opened %s once", when, to_b ? "pll_b" : "pll_a");
   endtask
 
   // scenarios
@@ -423,6 +516,170 @@ module switch_tb;
     top_cycles(140);
   endtask
 
+  // clk_sel = 1 written over the ring while a core reset in FULL is held, with core_rst_n rising
+  // 5 to 8 ns after the update's ring edge
+  task automatic select_in_reset(input int item);
+    realtime delay;
+    string when;
+    delay = 5000.0 + 500.0 * item;
+    when = $sformatf("clk_sel 1 written in a core reset, core_rst_n %0.1f ns after the update", delay / 1000.0);
+    if (on_b) error($sformatf("%s: the write starts in REDUCED", when));
+    open_window();
+    core_rst_n = 1'b0;
+    fork
+      ring_write(1'b1);
+      begin
+        wait (ring_update === 1'b1);
+        @(posedge ring_clk);
+        #(delay);
+        core_rst_n = 1'b1;
+      end
+    join
+    top_cycles(4);
+    close_window(1'b1, when);
+    on_b = 1'b1;
+    check_rate(1'b1, when);
+    burst(BURST, 1'b0, when);
+    top_cycles(140);
+
+    ring_write(1'b0);
+    core_reset();
+    on_b = 1'b0;
+    check_rate(1'b0, {when, ", back in FULL"});
+    top_cycles(140);
+  endtask
+
+  function automatic realtime release_lead(input int item);
+    case (item)
+      0: return 100.0;
+      1: return 250.0;
+      2: return 400.0;
+      3: return 550.0;
+      4: return 700.0;
+      5: return 850.0;
+      6: return 6900.0;
+      7: return 8700.0;
+      8: return 10500.0;
+      9: return 12300.0;
+      default: return 14200.0;
+    endcase
+  endfunction
+
+  // rise of core_rst_n after a ring_clk edge
+  function automatic realtime release_phase(input int item);
+    case (item)
+      0: return 500.0;
+      1: return 3000.0;
+      2: return 5500.0;
+      3: return 8000.0;
+      4: return 9600.0;
+      5: return 1300.0;
+      6: return 500.0;
+      7: return 4200.0;
+      8: return 7700.0;
+      9: return 9500.0;
+      default: return 2100.0;
+    endcase
+  endfunction
+
+  // A ring reset of 20 ns that falls shortly before core_rst_n rises, in REDUCED with clk_sel 1.
+  // The ring's defaults are in effect at the release edge, so every level restarts on pll_a.
+  task automatic ring_reset_at_release(input int item);
+    realtime lead;
+    realtime rise;
+    string when;
+    lead = release_lead(item);
+    when = $sformatf("ring reset %0.2f ns before core_rst_n rises %0.1f ns after a ring_clk edge", lead / 1000.0,
+                     release_phase(item) / 1000.0);
+    if (!on_b) error($sformatf("%s: the reset starts in FULL", when));
+    @(posedge ring_clk);
+    rise = $realtime + release_phase(item);
+    #1000.0;
+    open_window();
+    core_rst_n = 1'b0;
+    while (rise < $realtime + RESET_LENGTH + lead) rise += RING_PERIOD;
+    #(rise - lead - $realtime);
+    ring_rst_n = 1'b0;
+    #(lead);
+    core_rst_n = 1'b1;
+    #(RESET_LENGTH - lead);
+    ring_rst_n = 1'b1;
+    #OUTPUT_HOLD;
+    top_cycles(4);
+    close_window(1'b0, when);
+    on_b = 1'b0;
+    check_rate(1'b0, when);
+    burst(BURST, 1'b0, when);
+    top_cycles(140);
+
+    ring_write(1'b1);
+    core_reset();
+    on_b = 1'b1;
+    check_rate(1'b1, {when, ", back in REDUCED"});
+    top_cycles(140);
+  endtask
+
+  // Ring reset released 0.1 ns before a ring_clk edge and at lane 3 0.05 ns after it, so that
+  // lane 3's synchroniser lets go one edge after the others. A read-modify-write of the whole
+  // ring from edge first_ring_edge after the release must reach every segment. The write before
+  // the reset leaves configuration in the cores that differs from the ring's defaults, so that a
+  // capture missed by one segment shows.
+  task automatic ring_release_spread();
+    logic [191:0] kept;
+    logic [191:0] value;
+    logic [191:0] seen;
+    logic [191:0] config_bits;
+    string when;
+    int failed;
+    failed = errors;
+    kept = '0;
+    kept[155:128] = {8'd100, 4'd5, 8'd70, 6'd0, 1'b0, 1'b0};
+    value = {4{48'hA5C3_96E1_3B7D}};
+    value[155:128] = {8'd60, 4'd1, 8'd120, 6'd0, 1'b0, 1'b0};
+    config_bits = '0;
+    config_bits[155:128] = '1;
+    for (int lane = 0; lane < 4; lane++) begin
+      kept[96 - 32 * lane +: 12] = 12'(3000 + 100 * lane);
+      value[96 - 32 * lane +: 12] = 12'(3900 - 300 * lane);
+      config_bits[96 - 32 * lane +: 12] = '1;
+    end
+    when = $sformatf("ring reset released %0.2f ns before a ring_clk edge and %0.2f ns later at lane 3",
+                     RELEASE_LEAD / 1000.0, LANE_LATENESS / 1000.0);
+    when = $sformatf("%s, first command on edge %0d", when, first_ring_edge);
+    ring_load(kept, seen);
+
+    force dut.lane3_ring_rst_n = late_ring_rst_n;
+    @(posedge ring_clk);
+    #1000.0;
+    ring_rst_n = 1'b0;
+    repeat (3) @(posedge ring_clk);
+    #(RING_PERIOD - RELEASE_LEAD);
+    ring_rst_n = 1'b1;
+    repeat (first_ring_edge - 1) @(posedge ring_clk);
+
+    @(negedge ring_clk);
+    ring_capture = 1'b1;
+    repeat (8) begin
+      @(negedge ring_clk);
+      ring_capture = 1'b0;
+    end
+    ring_load(value, seen);
+    compare_ring(seen, kept, config_bits, {"capture of a read-modify-write, ", when});
+    ring_read(seen);
+    compare_ring(seen, value, '1, {"shift flops after a read-modify-write, ", when});
+
+    @(negedge ring_clk);
+    ring_capture = 1'b1;
+    repeat (8) begin
+      @(negedge ring_clk);
+      ring_capture = 1'b0;
+    end
+    ring_read(seen);
+    compare_ring(seen, value, config_bits, {"capture after a read-modify-write, ", when});
+    release dut.lane3_ring_rst_n;
+    if (errors == failed) $display("INFO: %s: every segment read back", when);
+  endtask
+
   initial begin
     string scenario;
     int first;
@@ -454,6 +711,9 @@ module switch_tb;
     if (!$value$plusargs("scenario=%s", scenario)) scenario = "mission";
     if (!$value$plusargs("first=%d", first)) first = 0;
     if (!$value$plusargs("count=%d", count)) count = SWEEP_ITEMS;
+    if (!$value$plusargs("first_ring_edge=%d", first_ring_edge)) first_ring_edge = 5;
+    window = 1'b0;
+    late_ring_rst_n = 1'b0;
 
     // mission mode, both resets from power-up
     scan_clk = 1'b0;
@@ -491,6 +751,17 @@ module switch_tb;
     end else if (scenario == "sweep") begin
       if (first % 2 != 0) error("a sweep starts with a switch from FULL");
       for (int item = first; item < first + count && item < SWEEP_ITEMS; item++) reset_in_switch(item);
+    end else if (scenario == "select") begin
+      for (int item = first; item < first + count && item < SELECT_ITEMS; item++) select_in_reset(item);
+    end else if (scenario == "release") begin
+      ring_write(1'b1);
+      core_reset();
+      on_b = 1'b1;
+      check_rate(1'b1, "core reset with clk_sel 1");
+      top_cycles(140);
+      for (int item = first; item < first + count && item < RELEASE_ITEMS; item++) ring_reset_at_release(item);
+    end else if (scenario == "spread") begin
+      ring_release_spread();
     end else begin
       error($sformatf("unknown scenario %s", scenario));
     end
