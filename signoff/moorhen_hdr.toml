@@ -66,13 +66,13 @@ reason = "core reset, asynchronous at the port, released through a two-flop sync
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n"]
-to = ["u_rate.release_q"]
+to = ["u_rate.core_released"]
 modes = ["FULL", "REDUCED"]
 reason = "core reset into its one-flop release at the first ring edge after the rise, which the top's and the lanes' core reset follow; the release clears only two-flop reset synchronisers, and the ring-clock selection and snapshot that it freezes are read a ring period later at the earliest; the testbench sweeps the rise against ring_clk"
 
 [[crossing]]
-scheme = "other"
-from = ["u_rate.release_q"]
+scheme = "reset"
+from = ["u_rate.core_released"]
 to = ["u_clocking.u_reset_a.*", "u_clocking.u_reset_b.*", "u_clocking.u_reset_core.*"]
 modes = ["FULL", "REDUCED"]
 reason = "released core reset, a ring-clock register asserted with core_rst_n, into the two-flop reset synchronisers of the pll_a, pll_b and core domains"
@@ -86,7 +86,7 @@ reason = "ring reset, asynchronous at the port, released through a two-flop sync
 
 [[crossing]]
 scheme = "other"
-from = ["u_rate.release_q", "ring_rst_n"]
+from = ["u_rate.core_released", "ring_rst_n"]
 to = ["u_lane*.core_rst_n", "u_lane*.ring_rst_n"]
 reason = "each lane synchronises the released core reset and the ring reset in its own domains, which the lane's sign-off checks"
 
@@ -134,7 +134,7 @@ reason = "ring update and capture handshakes, each level held until the other si
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.ring_config_q", "u_ring.g_snapshot.snapshot_q", "u_clocking.u_reset_ring.stage2_q"]
+from = ["u_ring.ring_config_q", "u_ring.g_snapshot.snapshot_q"]
 to = ["u_ring.core_config"]
 reason = "ring registers, copied by the core only after the update request has passed its synchroniser, or on its reset edges from the snapshot of the release edge, which a ring reset asserted before it has set to the defaults"
 
