@@ -28,7 +28,7 @@ export ADDER_MAP_FILE =
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # floorplan
-export CORE_UTILIZATION = 62
+export CORE_UTILIZATION = 62.4
 export CORE_ASPECT_RATIO = 0.5
 export CORE_MARGIN = 1.08
 export MAX_ROUTING_LAYER = M6

@@ -36,8 +36,26 @@ report_tns -min -digits 1
 report_worst_slack -max -digits 1
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
 
-# Without a hold miss inside the margin the routed lane passes on unchanged.
-if { [sta::time_sta_ui [sta::worst_slack_cmd min]] >= $::env(LANE_ECO_HOLD_MARGIN) } {
+# clock leaves over the slew limit at the slow corner
+# The tree builder does not hold its leaves to the sign-off limit, so a leaf buffer whose
+# sinks see a slower edge than LANE_ECO_CLOCK_SLEW there is given the next larger size.
+set buffer_sizes [split $::env(LANE_CTS_BUFFERS)]
+set slow_leaves {}
+foreach cell [get_cells clkbuf_*] {
+  set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+  set worst 0.0
+  foreach sink [get_pins -of_objects $net -filter "direction==input"] {
+    set worst [expr { max($worst, [get_property $sink slew_max]) }]
+  }
+  set size [lsearch -exact $buffer_sizes [get_property $cell ref_name]]
+  if { $worst > $::env(LANE_ECO_CLOCK_SLEW) && $size >= 0 && $size < [llength $buffer_sizes] - 1 } {
+    lappend slow_leaves $cell [lindex $buffer_sizes $size+1]
+    puts "eco: [get_full_name $cell] sinks at [format %.1f $worst] ps"
+  }
+}
+
+# Without a hold miss inside the margin or a slow leaf the routed lane passes on unchanged.
+if { [sta::time_sta_ui [sta::worst_slack_cmd min]] >= $::env(LANE_ECO_HOLD_MARGIN) && [llength $slow_leaves] == 0 } {
   puts "eco: no hold miss in $mode, the routed lane is kept"
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   foreach stage {5_route 6_1_fill} {
@@ -52,10 +70,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
-# hold repair
+# clock leaves, then hold repair
 # Fillers leave room for the new buffers.
 remove_fillers
 global_route -start_incremental
+foreach { cell master } $slow_leaves {
+  replace_cell $cell $master
+}
 repair_timing -hold -hold_margin $::env(LANE_ECO_HOLD_MARGIN) -verbose
 
 # Every cell that existed is locked, so that legalisation moves only the new ones.
