@@ -402,9 +402,14 @@ Routed ECO
 Each level ends in a flow variant ``eco``, which repairs hold on the routed database with its
 extracted parasitics at both corners, legalises only the new cells, removes every signal wire and
 routes the level again on its global routes, then runs the flow's final report and GDS stages.
-The lane's ECO (``lane_eco.tcl``) reads the ``SHIFT`` constraints. The top's (``hdr_eco.tcl``)
-reads the flow constraints and adds the shift budgets of the ring and timing-generator inputs. The
-views, sign-off, own checks and hand-off read the ``eco`` variant of each level.
+The lane's ECO (``lane_eco.tcl``) reads the ``SHIFT`` constraints. Its session counts the port
+delays from the slow corner's mean clock arrival, about 10 ps later than the fast corner's that
+sign-off takes for hold, so it repairs with a margin of 14 ps. Before the hold repair it gives
+each clock leaf buffer whose sinks see more than 58 ps of slew at the slow corner the next size,
+because the tree builder does not hold its leaves to the sign-off limit of 60 ps. The top's
+(``hdr_eco.tcl``) reads the flow constraints and adds the shift budgets of the ring and
+timing-generator inputs. The views, sign-off, own checks and hand-off read the ``eco`` variant of
+each level.
 
 Scan chains
 ===========
