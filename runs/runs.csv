@@ -60,3 +60,6 @@ release_1_0_2,both,release,25.6,0,4.5,0,0,,,signoff --release on the databases o
 power_reduced_1_0_2,moorhen_hdr,power,,,,,,,,signoff/moorhen_hdr_reduced.toml --only power on the databases of release_1_0_2: 82.965 mW with lanes at FULL power; top 50.5 mW; block about 80.7 mW with the lane's own REDUCED 7.57 mW (estimate)
 h8diag_1,moorhen_hdr,grt,,,,0,,,,global route stage from the tree database of release_1_0_2 (scratch; 6a5ea0c's hook plus a database after pin access and after each of the 7 global_route calls): 105ad51c as top_backend_7; every checkpoint equal to h8diag_2's
 h8diag_2,moorhen_hdr,grt,,,,0,,,,same beside h8diag_1: 105ad51c; the release run's own stage had written 658c3acc from the same tree database
+rel1_1_0_first,moorhen_lane,signoff,173.0,0,-0.6,0,0,3390.3,,make signoff from a clean clone of 17b8439 (mended ring and clock selection): SIGNOFF FAIL; SHIFT hold at FF -0.6 ps (ring_capture to the capture pending flag); clock slew 63.4 ps at TT on 3 pins of one leaf; die 5055.3 um2 over 5050; the run's top then routed and signed off as a trial (setup +6.2 ps)
+build_1_1_0,moorhen_lane,signoff,178.8,0,3.9,0,0,3384.2,21607,make signoff from a clean clone of c9d6d8d into an empty build folder (62.4% start; ECO sizes clock leaves and repairs hold at 14 ps): SIGNOFF PASS (27 checks); signoff --release PASS (28 checks); REDUCED power 7.535 mW
+build_1_1_0,moorhen_hdr,signoff,-16.4,-43.8,2.4,0,0,3008.9,21553,same run: SIGNOFF FAIL on slack alone (FULL SS setup on 5 endpoints of the statistics engine's cumulative sums; 28 checks passed); flat timing fails on the same paths; every other own check passed; make signoff failed and no release is called

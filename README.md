@@ -16,33 +16,32 @@ commit b185209).
 
 ## Status
 
-Release 1.0.2. Both levels are **signed off** from make's own build: a clean clone of commit
-b185209 with an empty build folder ran `make signoff` and then `make handoff`, and both passed
-untouched (run `release_1_0_2`, `runs/release_1_0_2.rst`). `signoff run` ends in SIGNOFF PASS
-on the routed and ECO'd lane (27 checks) and top (29 checks), in `FULL`, `REDUCED` and `SHIFT`
-from one layout, and every own check passes: handshake proofs, the testbench with the bound
-handshake properties, four-state, switch and scan simulations, clock targets, size targets,
-flat timing and the check that a second make runs no stage. `signoff run --release` then passes
-on both levels (28 and 30 checks). `signoff/pending` is empty, and `runs/signoff.csv` holds the
-figures of that run.
+Release 1.0.2 is the last release. Since then the RTL, the testbench, the constraints and the
+lane's flow have changed for three faults of the register ring and the clock selection around
+resets, and a clean clone of commit c9d6d8d with an empty build folder ran `make signoff` (run
+`build_1_1_0`, `runs/build_1_1_0.rst`). The lane is **signed off** from that build: SIGNOFF
+PASS (27 checks) and `signoff run --release` PASS (28 checks). The top is **not signed off**:
+`signoff run` passes 28 checks and fails `slack`, with setup in `FULL` at SS missed by 16.4 ps
+on 5 endpoints of the statistics engine's cumulative sums, and the flat timing check misses on
+the same paths, so `make signoff` failed and no release is called. Every other own check of that
+run passed. `signoff/pending` is empty. `runs/signoff.csv` still holds the figures of release
+1.0.2.
 
-Release 1.0.2 changes no RTL, sign-off configuration or lane script; since release 1.0.1 the
-testbench folder has gained only the handshake properties and their bind module, which the own
-proof and bench runs use. Its lane is byte for byte that of release 1.0.1.
-It builds the top with the fixes of review items H7 to H10 in `doc/design_review.rst`
-(`runs/top_power_grid_repeat.rst`): M7 straps of the top's own in the three lane channels, where
-the grid generator had put a strap at a place that depended on the checkout path; a tree leaf
-rule that no longer takes the tree builder's dummy loads for branches; a global route stage whose
-pin access runs in one thread; and an M5 pair at each row end beside an SRAM that had no strap
-within 1.5 um. Against release 1.0.1, setup in `FULL` at SS rose from +16.8 to +25.6 ps, the port
-registers' skew fell from 33.9 to 27.8 ps and the `VSS` drop from 1.938% to 1.608%; hold at FF
-fell from +10.7 to +8.7 ps. The release's layout equals that of a build from another checkout
-path (`top_backend_7`) at every stage, but from global route on the two databases differ in data
-that the DEF does not hold, so review item H8 stays open.
+A ring capture met by a core reset now loads, within the 8 idle cycles, the image of the last
+core cycle before the reset, and a capture made during a core reset has loaded 60 ns after
+`core_rst_n` rises. The top releases the core reset of every level at the first `ring_clk` edge
+after `core_rst_n` rises, and `rate_sel` and the top's copy of its ring registers are taken on
+that edge, with a ring reset asserted before it in effect, so every mux opens once, on that
+selection. `ring_rst_n` is bounded to 2 ns at the five ring reset synchronisers, and the first
+ring command after a ring reset comes on the fifth `ring_clk` edge. The lane starts at 62.4%
+utilisation, and its routed ECO also sizes up clock leaves over 58 ps at the slow corner. A setup
+repair in the top's routed ECO was tried on the build's top and did not close the miss
+(`runs/build_1_1_0.rst`). Review item H8 (database hashes of the top's global route stage) stays
+open.
 
-The RTL is frozen at commit 3d6d342. `rtl/` has not changed since 1b301cd, and the later bench
-changes only add scenarios. A later RTL change needs a reason from a report, a review or a
-failing test, which its commit message names.
+The RTL was frozen at commit 3d6d342. It has changed since only in 3576c2c and 17b8439, for the
+mends above, each with a failing test. A later RTL change needs a reason from a report, a review
+or a failing test, which its commit message names.
 
 ## Targets and results
 
@@ -56,27 +55,27 @@ parasitics.
 | throughput | one set per lane per cycle | 1000 sets per 1000 cycles in every lane, in `FULL` and in `REDUCED` | bench `test=workload`, `test=workload_reduced` (c2ae6f1) |
 | ratio latency | at most 300 cycles after `tg_frame_end` | 162 cycles, worst of all frames | bench, all runs (93b6df0) |
 | bin increment with forward | one cycle | one bin per cycle per bank, back-to-back same-bin and same-word hits all counted | bench `test=late_bins`, `test=workload` (93b6df0) |
-| function | every merged set, bin, ratio and threshold load as specified | 18 of 18 bench items; coverage 99.84% of lines and 99.58% of branches; mutants 26 of 30 (top) and 28 of 30 (lane), control logic 19 of 20 and 18 of 20 | `signoff` bench, coverage, mutants (93b6df0) |
-| switch check | no phase under 444.4 ps, no sample lost | shortest phase 444.444 ps, `rate_sel` 28.630 ns after the strobe, new clock 4.441 ns later, every set kept, core resets in every phase of both switches, stopped `pll_b` | `scripts/sim/switch_sim.py` on the routed and ECO'd netlists of both levels (`release_1_0_2`) |
-| four-state | no control output unknown after reset | all known from 66 ns after the release, 0 unknown events | `scripts/sim/four_state.py` (`release_1_0_2`) |
-| scan shift | every chain shifts | lane 8 chains of 482 to 483 flops, top 40 chains of 368 to 483 | `scripts/sim/scan_shift.py` on both routed levels (`release_1_0_2`) |
-| lane setup, WNS SS / TT / FF | >= 0 | `FULL` +128.7 / +252.6 / +298.2 ps, `REDUCED` +368.0 / +367.5 / +370.2 ps, `SHIFT` +4,356.7 ps or more; TNS 0 | `release_1_0_2` (b185209), equal to `release_1_0_1` and `lane_signoff_3` |
-| lane hold, WNS SS / TT / FF | >= 0 | +19.8 / +11.0 / +4.5 ps in every mode; TNS 0 | `release_1_0_2` (b185209) |
-| lane skew, insertion, port registers | 80 ps, 350 ps from the clock pin, 35 ps | 35.3 ps, 302.6 ps (SS), port registers within 16.8 ps of the mean | `clock_targets.py` on the ECO'd lane (`release_1_0_2`) |
-| lane DRC, LVS, routing | clean | 0 DRC, LVS by metal trace (ASAP7 has no deck), 0 router violations, global route 0 overflow | `release_1_0_2` |
-| lane static IR drop | 1% | 0.452% on VDD, 0.434% on VSS | `release_1_0_2` |
-| lane outline and cells | about 2:1 at 62% starting utilisation, at most 5,050 um2 | 98.943 x 50.552 um (5,001.8 um2, core aspect 2.002), 62.09% at the start, 72.6% routed; 21,729 placed cells, 19,656 at synthesis | `release_1_0_2`, `targets.py` |
-| lane SLVT share | at most 32% | 1.37% of cells | `targets.py` on the ECO'd lane (`release_1_0_2`) |
-| top setup, WNS SS / TT / FF | >= 0 | `FULL` +25.6 / +133.4 / +182.5 ps, `REDUCED` +304.8 / +377.4 / +372.2 ps, `SHIFT` +3,942.0 ps or more; TNS 0 | `release_1_0_2` (b185209) |
-| top hold, WNS SS / TT / FF | >= 0 | +28.0 / +22.5 / +8.7 ps, worst of the three modes (`SHIFT` at SS, `REDUCED` at FF); TNS 0 | `release_1_0_2` (b185209) |
-| flat timing, both levels | setup and hold met | setup +25.6 ps, hold +4.5 ps; between the levels 15.2 ps of hold and 140.5 ps of setup at worst | `flat_timing.py` on both routed levels (`release_1_0_2`) |
-| top skew, skew to lane port registers, insertion | 80 ps, 100 ps, 600 ps | 57.1 ps, 88.0 ps, 549.5 ps in the top and 570.3 ps to the lane flops (SS, `REDUCED` for insertion); sign-off: port registers within 27.8 ps (limit 44.4), clock slew 29.4 ps at TT (limit 60) | `clock_targets.py`, sign-off (`release_1_0_2`) |
-| top DRC, LVS, routing | clean | 0 DRC, LVS by metal trace, 0 router violations, global route 0 overflow | `release_1_0_2` |
-| top static IR drop | 2% | 1.400% on VDD, 1.608% on VSS, with the lanes' current, sources on the M9 straps under the bumps; lane and top together 1.85% and 2.04% of the 3% | `release_1_0_2` |
-| top outline and cells | at most 45,400 um2, channels at most 10 um | 427.95 x 105.03 um (44,947.6 um2); 21,121 placed cells besides the lanes and SRAMs, 17,296 at synthesis; SLVT 2.11% | `release_1_0_2`, `targets.py` |
-| power, TT, workload | none | `FULL` 100.5 mW for the block (8.13 mW a lane); `REDUCED` about 80.7 mW (50.5 mW in the top, 7.57 mW a lane) | `release_1_0_2`; `signoff/*_reduced.toml` on its databases (`power_reduced_1_0_2`) and on the lane of `lane_signoff_3`, equal to it (estimate, SRAM typical model) |
-| size | about 22,000 cells a lane, 98,000 in all | 21,729 placed cells a lane, 21,121 in the top besides the lanes and SRAMs, 108,037 in all, at `BLEND_BITS` 10 | `release_1_0_2` |
-| top channels | at most 10 um | at most 9.960 um | `targets.py` on the routed top (`release_1_0_2`) |
+| function | every merged set, bin, ratio and threshold load as specified | 18 of 18 bench items; coverage 99.84% of lines and 99.60% of branches; mutants 26 of 30 (top) and 28 of 30 (lane), control logic 19 of 20 and 18 of 20 | `signoff` bench, coverage, mutants (`build_1_1_0`, c9d6d8d) |
+| switch check | no phase under 444.4 ps, no sample lost | shortest phase 444.444 ps, `rate_sel` 28.632 ns after the strobe, new clock 4.437 ns later, every set kept, core resets in every phase of both switches, stopped `pll_b`; every mux opens once after a `clk_sel` write or a ring reset at the end of a core reset; the ring reads back after a spread ring reset release | `scripts/sim/switch_sim.py` on the routed and ECO'd netlists of both levels (`build_1_1_0`) |
+| four-state | no control output unknown after reset | all known from 66 ns after the release, 0 unknown events | `scripts/sim/four_state.py` (`build_1_1_0`) |
+| scan shift | every chain shifts | lane 8 chains of 482 to 483 flops, top 40 chains of 372 to 483 | `scripts/sim/scan_shift.py` on both routed levels (`build_1_1_0`) |
+| lane setup, WNS SS / TT / FF | >= 0 | `FULL` +178.8 / +274.4 / +312.1 ps, `REDUCED` +369.6 / +368.5 / +370.8 ps, `SHIFT` +4,357.0 ps or more; TNS 0 | `build_1_1_0` (c9d6d8d) |
+| lane hold, WNS SS / TT / FF | >= 0 | +16.0 / +11.1 / +3.9 ps in every mode; TNS 0 | `build_1_1_0` (c9d6d8d) |
+| lane skew, insertion, port registers | 80 ps, 350 ps from the clock pin, 35 ps | 24.7 ps, 284.8 ps (SS), port registers within 13.3 ps of the mean | `clock_targets.py` on the ECO'd lane (`build_1_1_0`) |
+| lane DRC, LVS, routing | clean | 0 DRC, LVS by metal trace (ASAP7 has no deck), 0 router violations, global route 0 overflow | `build_1_1_0` |
+| lane static IR drop | 1% | 0.369% on VDD, 0.440% on VSS | `build_1_1_0` |
+| lane outline and cells | about 2:1 at 62% starting utilisation, at most 5,050 um2 | 99.165 x 50.663 um (5,024.0 um2, core aspect 2.007), 62.7% at the start, 72.6% routed; 21,607 placed cells, 19,836 at synthesis | `build_1_1_0`, `targets.py` |
+| lane SLVT share | at most 32% | 1.41% of cells | `targets.py` on the ECO'd lane (`build_1_1_0`) |
+| top setup, WNS SS / TT / FF | >= 0 | **missed**: `FULL` -16.4 / +158.7 / +212.4 ps (TNS -43.8 ps, 5 endpoints of the statistics engine's cumulative sums at SS), `REDUCED` +316.9 / +381.0 / +373.1 ps, `SHIFT` +3,962.0 ps or more | `build_1_1_0` (c9d6d8d) |
+| top hold, WNS SS / TT / FF | >= 0 | +35.1 / +15.6 / +2.4 ps, worst of the three modes (`SHIFT`); TNS 0 | `build_1_1_0` (c9d6d8d) |
+| flat timing, both levels | setup and hold met | **missed**: setup -16.4 ps on the top's paths above, hold +5.0 ps; between the levels and from the readout ports 20.2 ps of hold and 119.5 ps of setup at worst | `flat_timing.py` on both routed levels (`build_1_1_0`) |
+| top skew, skew to lane port registers, insertion | 80 ps, 100 ps, 600 ps | 75.9 ps, 83.8 ps, 544.0 ps in the top and 554.4 ps to the lane flops (SS, `REDUCED` for insertion); sign-off: port registers within 37.9 ps (limit 44.4), clock slew 32.1 ps at TT (limit 60) | `clock_targets.py`, sign-off (`build_1_1_0`) |
+| top DRC, LVS, routing | clean | 0 DRC, LVS by metal trace, 0 router violations, global route 0 overflow | `build_1_1_0` |
+| top static IR drop | 2% | 1.450% on VDD, 1.608% on VSS, with the lanes' current, sources on the M9 straps under the bumps | `build_1_1_0` |
+| top outline and cells | at most 45,400 um2, channels at most 10 um | 428.868 x 105.03 um (45,044.0 um2); 21,553 placed cells besides the lanes and SRAMs, 17,191 at synthesis; SLVT 2.30% | `build_1_1_0`, `targets.py` |
+| power, TT, workload | none | `FULL` 100.5 mW for the block (8.07 mW a lane); `REDUCED` 7.54 mW a lane, the top's `REDUCED` run not repeated (50.5 mW in release 1.0.2) | `build_1_1_0`; `signoff/moorhen_lane_reduced.toml` on its lane (estimate, SRAM typical model) |
+| size | about 22,000 cells a lane, 98,000 in all | 21,607 placed cells a lane, 21,553 in the top besides the lanes and SRAMs, 107,981 in all, at `BLEND_BITS` 10 | `build_1_1_0` |
+| top channels | at most 10 um | at most 9.960 um | `targets.py` on the routed top (`build_1_1_0`) |
 | routing layers | lane M1 to M6, top to M7 | lane signal wires up to M6, top up to M7 | `targets.py` |
 
 ## Test command
