@@ -95,7 +95,7 @@ reason = "ring registers, copied by the core only after the update request has p
 scheme = "qualified"
 from = ["u_ring.hold_q"]
 to = ["u_ring.shift_q"]
-reason = "status hold register, loaded into the shift flops after the capture acknowledge has passed its synchroniser, or at the second ring edge after a core reset fell, when the core clock has stopped and the hold register stands still"
+reason = "status hold register, loaded into the shift flops after the capture acknowledge has passed its synchroniser, or, for a capture made while the core reset was high, at the third ring edge after a core reset fell, as the ring's synchroniser of the core reset shows it, when the core clock has stopped and the hold register stands still"
 
 # lockup latches, added by the chain stitch
 

@@ -1,7 +1,7 @@
 module moorhen_hdr_tb;
 
   localparam int SETS_MAX = 24576;
-  localparam int FRAMES_MAX = 160;
+  localparam int FRAMES_MAX = 192;
   localparam int RING_MAX = 256;
   localparam int QUEUE_SIZE = 64;
   localparam int LATENCY = 17;
@@ -39,6 +39,7 @@ module moorhen_hdr_tb;
   localparam int F_CAPTURE_IN_RESET = 1 << 21;
   localparam int F_SELECT_IN_RESET = 1 << 22;
   localparam int F_RING_RESET_AT_RELEASE = 1 << 23;
+  localparam int F_CAPTURE_AFTER_RESET = 1 << 24;
 
   // clocks and resets
   logic pll_a = 1'b0;
@@ -979,6 +980,72 @@ module moorhen_hdr_tb;
                  $sformatf("capture after the update that followed a core reset %0.1f ns after a capture", offset));
   endtask
 
+  // A core reset of 40 ns that ends phase after a ring edge, a capture on the record's ring edge
+  // after the rise, and a second core reset that falls offset after the capture's edge. The read
+  // after the 8 idle cycles must give the image of one core cycle before the second reset: after
+  // the first reset, or from before it where the core has not run in between. It goes back with
+  // one field changed before the update.
+  task automatic capture_after_reset();
+    logic [191:0] value;
+    logic [191:0] change;
+    logic [191:0] expect_value;
+    logic [191:0] earlier;
+    realtime offset;
+    realtime phase;
+    realtime length;
+    realtime rise;
+    int capture_edge;
+    string what;
+    bit unused;
+    offset = offset_tenths() / 10.0;
+    phase = field(record, 112, 8) / 10.0;
+    capture_edge = field(record, 16, 8);
+    length = field(record, 120, 8);
+    expect_value = ring_table[field(record, 56, 8)];
+    change = ring_table[field(record, 48, 8)] ^ expect_value;
+    wait_blanking();
+    @(posedge ring_clk);
+    #(phase);
+    core_reset_start();
+    #40.0;
+    core_reset_end();
+    rise = $realtime;
+    @(posedge ring_clk);
+    if (capture_edge > 2) ring_idle(capture_edge - 2);
+    ring_cycle(0, 1, 0, 0, unused);
+    @(posedge ring_clk);
+    what = $sformatf("a capture %0.1f ns after the end of a core reset, on ring edge %0d, and a core reset %0.1f ns after it, %0.0f ns long",
+                     $realtime - rise, capture_edge, offset, length);
+    fork
+      begin
+        ring_idle(8);
+        ring_transfer(0, 1, change, 1, value);
+      end
+      begin
+        #offset;
+        core_reset_start();
+        #length;
+        core_reset_end();
+      end
+    join
+    // A level whose core has not run between the two resets gives its image from before the first.
+    earlier = ring_table[field(record, 72, 8)];
+    if (value[191:128] === earlier[191:128] && earlier[191:128] !== expect_value[191:128]) begin
+      expect_value[191:128] = earlier[191:128];
+      $display("note: read after %s: the top segment gives its image from before the first reset", what);
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (value[96 - 32 * lane +: 32] === earlier[96 - 32 * lane +: 32] &&
+          earlier[96 - 32 * lane +: 32] !== expect_value[96 - 32 * lane +: 32]) begin
+        expect_value[96 - 32 * lane +: 32] = earlier[96 - 32 * lane +: 32];
+        $display("note: read after %s: lane %0d gives its image from before the first reset", what, lane);
+      end
+    end
+    compare_ring(value, expect_value, {"read after ", what});
+    ring_transfer(1, 1, '0, 0, value);
+    compare_ring(value, ring_table[field(record, 64, 8)], {"capture after the update that followed ", what});
+  endtask
+
   // A capture lead after the fall of core_rst_n, which rises delay after the capture's edge. The
   // shift flops hold the complement of the expected image first, which makes the load show on
   // ring_so. The read starts on the first edge that is 60 ns or more after the rise and 9 or more
@@ -1108,7 +1175,8 @@ module moorhen_hdr_tb;
     end
 
     // a point between frames starts after any switch at the strobe before it
-    if ((flags & (F_CAPTURE_THEN_RESET | F_CAPTURE_IN_RESET | F_SELECT_IN_RESET | F_RING_RESET_AT_RELEASE)) != 0) begin
+    if ((flags & (F_CAPTURE_THEN_RESET | F_CAPTURE_IN_RESET | F_SELECT_IN_RESET | F_RING_RESET_AT_RELEASE |
+                  F_CAPTURE_AFTER_RESET)) != 0) begin
       wait_blanking();
       reduced = (flags & F_REDUCED) != 0;
       if (reduced != mode_b) begin
@@ -1119,6 +1187,10 @@ module moorhen_hdr_tb;
     end
     if ((flags & F_CAPTURE_THEN_RESET) != 0) begin
       capture_then_reset();
+      return;
+    end
+    if ((flags & F_CAPTURE_AFTER_RESET) != 0) begin
+      capture_after_reset();
       return;
     end
     if ((flags & F_CAPTURE_IN_RESET) != 0) begin

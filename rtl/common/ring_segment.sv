@@ -13,7 +13,6 @@ module ring_segment #(
   input  logic                         core_reset_n,
   input  logic                         core_rst_n,
   input  logic                         core_released,
-  input  logic                         test_mode,
   input  logic                         ring_si,
   output logic                         ring_so,
   input  logic                         ring_shift,
@@ -49,10 +48,10 @@ module ring_segment #(
   logic [WIDTH-1:0]       hold_q;
   logic [CONFIG_BITS-1:0] ring_value;
   logic [CONFIG_BITS-1:0] reset_copy;
-  logic                   core_running_ring;
-  logic                   core_stopped_q;
-  logic                   core_stopped_d_q;
-  logic                   core_stop_edge;
+  logic                   core_seen;
+  logic                   core_seen_d_q;
+  logic                   core_fall;
+  logic [1:0]             capture_started_q;
   logic                   capture_live_q;
 
   // command window
@@ -122,30 +121,30 @@ module ring_segment #(
     .q    (update_ack_ring)
   );
 
-  // ring domain view of the core reset
-  reset_sync u_reset_core (
-    .clk        (ring_clock),
-    .async_rst_n(core_rst_n),
-    .test_mode  (test_mode),
-    .rst_n      (core_running_ring)
+  // Ring domain view of the core reset: a plain two-flop synchroniser, so that the ring sees
+  // every level of core_rst_n that a ring edge sampled, two edges late, however short.
+  sync_cell u_sync_core (
+    .clk  (ring_clock),
+    .rst_n(1'b1),
+    .d    (core_rst_n),
+    .q    (core_seen)
   );
 
-  // The core clock stops within a core cycle of the fall of core_rst_n and restarts only after
-  // it has risen, which is at least 20 ns later. The second ring edge after the fall, marked
-  // here, therefore always meets the core stopped, with the hold register still.
   always_ff @(posedge ring_clock) begin
-    core_stopped_q <= ~core_running_ring;
-    core_stopped_d_q <= core_stopped_q;
+    core_seen_d_q <= core_seen;
   end
 
-  assign core_stop_edge = core_stopped_q & ~core_stopped_d_q;
+  // A fall of core_rst_n between ring edges k and k+1, marked at edge k+3. The core clock stops
+  // within a core cycle of the fall, so the hold register stands still by then.
+  assign core_fall = core_seen_d_q & ~core_seen;
 
   // capture request, ring side
-  // A capture that a core reset meets before the core has answered loads the hold register,
-  // the image of the last core cycle before the reset, at that edge. A capture made while the
-  // ring sees the core in reset waits for the core's answer after the reset.
+  // A capture made on a ring edge at which core_rst_n was high is live: if a core reset falls
+  // before the core has answered, the hold register, the image of the last core cycle before
+  // the reset, loads at the third ring edge after the fall. A capture made on an edge at which
+  // core_rst_n was low waits for the core's answer after the reset.
   assign capture_start = (capture_command | capture_pending_q) & ~capture_request_q & ~capture_ack_ring;
-  assign capture_load = capture_request_q & (capture_ack_ring | (core_stop_edge & capture_live_q));
+  assign capture_load = capture_request_q & (capture_ack_ring | (core_fall & capture_live_q));
 
   always_ff @(posedge ring_clock) begin
     if (!ring_reset_n) begin
@@ -161,11 +160,14 @@ module ring_segment #(
     end
   end
 
-  // taken from the synchroniser's output, which falls with core_rst_n, so that a capture
-  // sampled after the fall waits for the core
+  // The synchroniser gives the level of core_rst_n at the capture edge two edges later; until
+  // then the capture is not live, and no fall before the capture edge counts.
   always_ff @(posedge ring_clock) begin
+    capture_started_q <= {capture_started_q[0], capture_start};
     if (capture_start) begin
-      capture_live_q <= core_running_ring;
+      capture_live_q <= 1'b0;
+    end else if (capture_started_q[1]) begin
+      capture_live_q <= core_seen;
     end
   end
 

@@ -74,6 +74,7 @@ module stats_engine (
   logic [35:0]           amp_cumulative_odd_q;
   logic [35:0]           amb_cumulative_even_q;
   logic [35:0]           amb_cumulative_odd_q;
+  logic                  pass_first_q;
   logic [35:0]           amp_running;
   logic [35:0]           amb_running;
 
@@ -245,10 +246,21 @@ module stats_engine (
     amb_word_q <= 35'(amb_even_sum_q) + 35'(amb_odd_sum_q);
   end
 
+  // The first word's tag at the cumulative stage, taken on the pass clock, so that the tag that
+  // selects the 72 running bits shares a clock tree with the cumulative registers. The pass
+  // clock runs at every edge that follows a cycle with a valid stage from RMW to TOTAL. Where
+  // it skips an edge, stages TOTAL-1 and TOTAL held no valid word, and so no tag, in the cycles
+  // around it, so pass_first_q equals stage_first_q[TOTAL] at every edge of the pass clock
+  // after its first. At that first edge the cumulative registers take a value that the first
+  // word's edge, four edges later, overwrites.
+  always_ff @(posedge pass_clock) begin
+    pass_first_q <= stage_first_q[TOTAL-1];
+  end
+
   // Cumulative counts in bin order. Until a mark is reached the running count stays below
   // 2^32, so 36 bits never wrap before the compare that matters.
-  assign amp_running = stage_first_q[TOTAL] ? '0 : amp_cumulative_odd_q;
-  assign amb_running = stage_first_q[TOTAL] ? '0 : amb_cumulative_odd_q;
+  assign amp_running = pass_first_q ? '0 : amp_cumulative_odd_q;
+  assign amb_running = pass_first_q ? '0 : amb_cumulative_odd_q;
 
   always_ff @(posedge pass_clock) begin
     amp_cumulative_even_q <= amp_running + 36'(amp_even_q);
