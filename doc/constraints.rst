@@ -262,7 +262,7 @@ clock groups keep these paths, so the bounds stay in force.
      - 888.889
      - the top's clock selection
    * - port ``core_rst_n``
-     - reset synchronisers
+     - reset synchronisers, and the ring segment's synchroniser of the core reset
      - 888.889
      - asynchronous core reset, at the top into its ring-clock release and through it the
        forced-low outputs

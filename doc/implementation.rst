@@ -334,6 +334,10 @@ the tree builder works only below the taps.
   nearest to it. The statistics pass gate stays on the mux output and is placed beside the mux,
   and the registers behind it get a trunk of their own with four taps. Left beside its enable
   logic, the gate stood 42 um from the mux, whose cell drove its clock pin at 57 ps of slew.
+  Paths from the ungated tree into the gated one see the two trunks' different depths and the
+  5% derate on each: in build 1.1 the first word's tag of the pass launched 115 ps after its
+  capture clock and missed setup by 16.4 ps on its 144 loads (``runs/build_1_1_0.rst``). The tag
+  that the cumulative sums read is therefore a register on the pass clock, beside them.
 - The tree builder builds a tree under each of the eight taps and behind the ring and
   synchroniser test muxes, with clusters of at most 16 sinks within 24 um.
 - The builder lets a cluster run past that diameter where registers stand in rows, as the stats

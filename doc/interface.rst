@@ -317,8 +317,9 @@ Where requests meet
    * - ``ring_update`` of ``clk_sel`` 30 ns or more after ``core_rst_n`` rises
      - takes effect at the next strobe, like any other update
    * - ``core_rst_n`` falling after a ``ring_capture``
-     - the shift flops load the image of the last core cycle before the reset, within the 8 cycles
-   * - ``ring_capture`` while ``core_rst_n`` is low
+     - the shift flops load the image of the last core cycle before the reset, within the 8 cycles,
+       however soon the capture follows the end of an earlier core reset
+   * - ``ring_capture`` while ``core_rst_n`` is low, or on the first ``ring_clk`` edge after it rises
      - completes once the core reset ends: the shift flops have loaded 60 ns after ``core_rst_n``
        rises, and no other command may come before then
 

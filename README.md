@@ -28,7 +28,8 @@ run passed. `signoff/pending` is empty. `runs/signoff.csv` still holds the figur
 1.0.2.
 
 A ring capture met by a core reset now loads, within the 8 idle cycles, the image of the last
-core cycle before the reset, and a capture made during a core reset has loaded 60 ns after
+core cycle before the reset, however soon it follows an earlier core reset, and a capture made
+during a core reset, or on the first `ring_clk` edge after it, has loaded 60 ns after
 `core_rst_n` rises. The top releases the core reset of every level at the first `ring_clk` edge
 after `core_rst_n` rises, and `rate_sel` and the top's copy of its ring registers are taken on
 that edge, with a ring reset asserted before it in effect, so every mux opens once, on that
