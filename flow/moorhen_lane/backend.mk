@@ -16,8 +16,10 @@ export HOLD_SLACK_MARGIN = 8
 # stage of the variant eco and finished by the flow's final report and GDS stages. The port
 # delays of the ECO's session count from the slow corner's mean clock arrival, about 10 ps
 # later than the fast corner's that sign-off takes for hold, so the margin covers that.
-# Clock leaves are held to the sign-off slew limit of 60 ps at the slow corner.
+# Clock leaves are held to the sign-off slew limit of 60 ps at the slow corner: resized over
+# 58 ps, and split in two from 65 ps, where resizing left a wide 40-sink leaf at 64.9 ps at TT.
 export LANE_ECO_MODE ?= SHIFT
 export LANE_ECO_HOLD_MARGIN = 14
 export LANE_ECO_CLOCK_SLEW = 58
+export LANE_ECO_CLOCK_SPLIT = 65
 export LANE_ECO_SOURCE = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
