@@ -7,6 +7,8 @@ export LANE_CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t
 export LANE_BALANCE_CELL = BUFx4_ASAP7_75t_SL
 export LANE_BALANCE_STEP = 20
 export LANE_CLOCK_PORT_BUFFER = BUFx12f_ASAP7_75t_SL
+# Leaf nets whose sinks span more than this in x and y together are split (lane_cts_repair.tcl).
+export LANE_LEAF_SPAN = 60
 export LANE_FLOW_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 8
@@ -16,10 +18,8 @@ export HOLD_SLACK_MARGIN = 8
 # stage of the variant eco and finished by the flow's final report and GDS stages. The port
 # delays of the ECO's session count from the slow corner's mean clock arrival, about 10 ps
 # later than the fast corner's that sign-off takes for hold, so the margin covers that.
-# Clock leaves are held to the sign-off slew limit of 60 ps at the slow corner: resized over
-# 58 ps, and split in two from 65 ps, where resizing left a wide 40-sink leaf at 64.9 ps at TT.
+# Clock leaves are held to the sign-off slew limit of 60 ps at the slow corner.
 export LANE_ECO_MODE ?= SHIFT
 export LANE_ECO_HOLD_MARGIN = 14
 export LANE_ECO_CLOCK_SLEW = 58
-export LANE_ECO_CLOCK_SPLIT = 65
 export LANE_ECO_SOURCE = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base

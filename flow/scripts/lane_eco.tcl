@@ -37,14 +37,10 @@ report_worst_slack -max -digits 1
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
 
 # clock leaves over the slew limit at the slow corner
-# The tree builder does not hold its leaves to the sign-off limit. A leaf buffer whose sinks see
-# a slower edge than LANE_ECO_CLOCK_SLEW there is given the next larger size. One whose sinks
-# see LANE_ECO_CLOCK_SPLIT or more, where the wire of a wide cluster rather than the driver sets
-# the edge, is split: a second buffer of the larger size, fed from the same net, takes the sinks
-# on one side of the median along the longer side of their box, and stands at their centre.
+# The tree builder does not hold its leaves to the sign-off limit, so a leaf buffer whose
+# sinks see a slower edge than LANE_ECO_CLOCK_SLEW there is given the next larger size.
 set buffer_sizes [split $::env(LANE_CTS_BUFFERS)]
 set slow_leaves {}
-set split_leaves {}
 foreach cell [get_cells clkbuf_*] {
   set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
   set worst 0.0
@@ -52,21 +48,14 @@ foreach cell [get_cells clkbuf_*] {
     set worst [expr { max($worst, [get_property $sink slew_max]) }]
   }
   set size [lsearch -exact $buffer_sizes [get_property $cell ref_name]]
-  if { $worst > $::env(LANE_ECO_CLOCK_SLEW) && $size >= 0 } {
-    set master [lindex $buffer_sizes [expr { min($size + 1, [llength $buffer_sizes] - 1) }]]
-    if { $worst >= $::env(LANE_ECO_CLOCK_SPLIT) || $size == [llength $buffer_sizes] - 1 } {
-      lappend split_leaves $cell $master
-      puts "eco: [get_full_name $cell] sinks at [format %.1f $worst] ps, split"
-    } else {
-      lappend slow_leaves $cell $master
-      puts "eco: [get_full_name $cell] sinks at [format %.1f $worst] ps"
-    }
+  if { $worst > $::env(LANE_ECO_CLOCK_SLEW) && $size >= 0 && $size < [llength $buffer_sizes] - 1 } {
+    lappend slow_leaves $cell [lindex $buffer_sizes $size+1]
+    puts "eco: [get_full_name $cell] sinks at [format %.1f $worst] ps"
   }
 }
 
 # Without a hold miss inside the margin or a slow leaf the routed lane passes on unchanged.
-if { [sta::time_sta_ui [sta::worst_slack_cmd min]] >= $::env(LANE_ECO_HOLD_MARGIN) && [llength $slow_leaves] == 0 &&
-     [llength $split_leaves] == 0 } {
+if { [sta::time_sta_ui [sta::worst_slack_cmd min]] >= $::env(LANE_ECO_HOLD_MARGIN) && [llength $slow_leaves] == 0 } {
   puts "eco: no hold miss in $mode, the routed lane is kept"
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   foreach stage {5_route 6_1_fill} {
@@ -87,47 +76,6 @@ remove_fillers
 global_route -start_incremental
 foreach { cell master } $slow_leaves {
   replace_cell $cell $master
-}
-set split_count 0
-foreach { cell master } $split_leaves {
-  set leaf [sta::sta_to_db_inst $cell]
-  replace_cell $cell $master
-  set input [$leaf findITerm A]
-  set output [[$leaf findITerm Y] getNet]
-  set sinks {}
-  set xs {}
-  set ys {}
-  foreach iterm [$output getITerms] {
-    if { [$iterm isInputSignal] } {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend sinks [list $iterm $x $y]
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  set x_span [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
-  set y_span [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-  set index [expr { $x_span >= $y_span ? 1 : 2 }]
-  set sinks [lsort -integer -index $index $sinks]
-  set moved [lrange $sinks [expr { [llength $sinks] / 2 }] end]
-  incr split_count
-  set net [odb::dbNet_create $block "clock_leaf_split_net$split_count"]
-  $net setSigType CLOCK
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clock_leaf_split$split_count"]
-  [$buffer findITerm A] connect [$input getNet]
-  [$buffer findITerm Y] connect $net
-  set x_sum 0.0
-  set y_sum 0.0
-  foreach sink $moved {
-    lassign $sink iterm x y
-    $iterm disconnect
-    $iterm connect $net
-    set x_sum [expr { $x_sum + $x }]
-    set y_sum [expr { $y_sum + $y }]
-  }
-  $buffer setLocation [expr { round($x_sum / [llength $moved]) }] [expr { round($y_sum / [llength $moved]) }]
-  $buffer setPlacementStatus PLACED
-  puts "eco: [$leaf getName] split, [llength $moved] of [llength $sinks] sinks on [$buffer getName]"
 }
 repair_timing -hold -hold_margin $::env(LANE_ECO_HOLD_MARGIN) -verbose
 
