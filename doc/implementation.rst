@@ -316,6 +316,15 @@ balanced to the arrival at the lane port registers. Skew targets are 80 ps insid
 facing edges of each pair, 31.7 and 31.8 um above the bottom of the SRAM row, and are hung on the
 register tree after clock tree synthesis on an earlier tap.
 
+Inside the lane the tree builder clusters up to 40 sinks within 50 um. Where registers stand in
+rows it lets a cluster run wider: in the first build of the mended ring one leaf's 40 sinks
+spanned 95.8 um in x and y together and routed to 64.9 ps of slew at the typical corner on a
+``BUFx12``, over the limit of 60 ps, although the ECO had sized it up. After the tree every leaf
+net whose register sinks span more than 60 um (``LANE_LEAF_SPAN``) is therefore cut along its longer
+side until each part is within it, each part on a buffer of the leaf's cell at its centre, before
+the branches are balanced (``lane_cts_repair.tcl``). On that build's placement this split 4 leaf
+nets and added 8 buffers.
+
 At both levels every clock port drives one buffer at its pin. The clocking cells are dont_touch,
 so the tree setup lifts dont_touch while it adds these buffers and connects the cells' supplies.
 

@@ -63,3 +63,7 @@ h8diag_2,moorhen_hdr,grt,,,,0,,,,same beside h8diag_1: 105ad51c; the release run
 rel1_1_0_first,moorhen_lane,signoff,173.0,0,-0.6,0,0,3390.3,,make signoff from a clean clone of 17b8439 (mended ring and clock selection): SIGNOFF FAIL; SHIFT hold at FF -0.6 ps (ring_capture to the capture pending flag); clock slew 63.4 ps at TT on 3 pins of one leaf; die 5055.3 um2 over 5050; the run's top then routed and signed off as a trial (setup +6.2 ps)
 build_1_1_0,moorhen_lane,signoff,178.8,0,3.9,0,0,3384.2,21607,make signoff from a clean clone of c9d6d8d into an empty build folder (62.4% start; ECO sizes clock leaves and repairs hold at 14 ps): SIGNOFF PASS (27 checks); signoff --release PASS (28 checks); REDUCED power 7.535 mW
 build_1_1_0,moorhen_hdr,signoff,-16.4,-43.8,2.4,0,0,3008.9,21553,same run: SIGNOFF FAIL on slack alone (FULL SS setup on 5 endpoints of the statistics engine's cumulative sums; 28 checks passed); flat timing fails on the same paths; every other own check passed; make signoff failed and no release is called
+rel1_2_0_first,moorhen_lane,signoff,175.7,0,2.3,0,0,3382.0,21799,make signoff from a clean clone of 9d474c6 (ring capture after an earlier reset; pass tag on the pass clock): SIGNOFF FAIL on clock slew alone (64.9 ps at TT on 17 pins of one 40-sink leaf that spanned 95.8 um); not used further
+rel1_2_0_first,moorhen_hdr,signoff,23.1,0,9.4,0,0,2976.4,21094,same run: the top from that lane, signed off apart with its own --out: 28 checks passed, levels (the lane's verdict) and record failed; flat timing passed (+23.1 setup / +4.1 hold)
+build_1_2_0,moorhen_lane,signoff,175.7,0,2.9,0,0,3385.1,21832,make signoff from a clean clone of 33e4354 into an empty build folder (tree stage splits leaf nets wider than 60 um): SIGNOFF PASS (27 checks); signoff --release PASS (28 checks); REDUCED power 7.614 mW
+build_1_2_0,moorhen_hdr,signoff,23.1,0,10.6,0,0,3009.8,21523,same run: SIGNOFF PASS (29 checks); every own check passed; make handoff passed after it; REDUCED power of the top's own cells 50.5 mW (83.21 mW with the lanes at their FULL power)
