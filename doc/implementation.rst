@@ -377,7 +377,7 @@ therefore delays the whole of ``pll_b``, ahead of its port buffer, until its lan
 15 ps (slow corner) ahead of those of ``ring_clk``, within the 13.6 ps of hold that the lane keeps
 on that path at the fast corner, where the delays are about 0.6 times those at the slow corner.
 The ``ring_clk`` trunk is about 250 um longer than those from the north edge, so this takes four
-buffers, about 85 ps, which ``REDUCED`` carries in its insertion delay. ``REDUCED`` keeps its balance, because the
+or five buffers, about 85 ps in release 1.0.2 and 107 ps in build 1.2, which ``REDUCED`` carries in its insertion delay. ``REDUCED`` keeps its balance, because the
 top's mux and the lane trunk both sit behind that delay.
 
 Builds

@@ -2,13 +2,13 @@
 Moorhen-HDR integration notes
 =============================
 
-Moorhen-HDR is integrated as one hard macro, the top ``moorhen_hdr``, 427.95 x 105.03 um. It holds
-four placed copies of the hardened lane ``moorhen_lane`` (98.943 x 50.552 um) in a row along its
+Moorhen-HDR is integrated as one hard macro, the top ``moorhen_hdr``, 427.518 x 105.03 um. It holds
+four placed copies of the hardened lane ``moorhen_lane`` (98.836 x 50.498 um) in a row along its
 south edge and the eight histogram SRAMs (``fakeregfile_128x64``) in a row above them. The top
 routes on M1 to M7 and offers its supplies on M9. Its ports, ring registers and their behaviour are
 defined in the interface document (Moorhen-HDR interface). The figures below come from the routed
 and ECO'd databases of both levels that ``make signoff`` built from a clean checkout of commit
-b185209 (run ``release_1_0_2``), unless a row names another run. Both levels are signed off.
+33e4354 (run ``build_1_2_0``), unless a row names another run. Both levels are signed off.
 
 Views
 =====
@@ -51,7 +51,7 @@ In ``FULL`` and ``REDUCED`` the hand-off SDCs also disable the checks of every s
 pin against its clock (``set_disable_timing -from CLK -to SI`` on the ``SDFH`` cells of any
 library), which the mode constraints in ``constraints/`` keep. The kit's Liberty gives these checks
 no condition on ``SE``, so holding ``scan_en`` at 0 does not remove them, although ``SI`` cannot
-reach ``Q`` then. Timed flat with the lanes, they fail hold by 51.4 ps at ``FULL`` fast on the four
+reach ``Q`` then. Timed flat with the lanes in release 1.0.2, they failed hold by 51.4 ps at ``FULL`` fast on the four
 paths from the lockup latch after each lane's ``pll_b`` synchronisers into a ring register's scan
 input. ``SHIFT`` keeps the checks.
 
@@ -75,22 +75,22 @@ gives the pin spans of the routed top, in um from the lower left corner.
      - span (um)
    * - ``rd0_*``, ``mo0_*``
      - south (``rd``), north (``mo``), M5
-     - x = 9.564 to 103.596
+     - x = 9.564 to 103.500
    * - ``rd1_*``, ``mo1_*``
      - south (``rd``), north (``mo``), M5
-     - x = 114.492 to 208.524
+     - x = 114.396 to 208.332
    * - ``rd2_*``, ``mo2_*``
      - south (``rd``), north (``mo``), M5
-     - x = 219.420 to 313.452
+     - x = 219.228 to 313.164
    * - ``rd3_*``, ``mo3_*``
      - south (``rd``), north (``mo``), M5
-     - x = 324.348 to 418.380
+     - x = 324.060 to 417.996
    * - ``tg_frame_start``, ``tg_frame_end``, ``tg_ratio_strobe``, ``tg_ratio``
      - north, M5
-     - x = 211.020 to 216.780, on either side of the clocks
+     - x = 210.780 to 216.540, on either side of the clocks
    * - ``pll_a``, ``pll_b``, ``scan_clk``
      - north, M5
-     - x = 213.036, 213.996, 214.956
+     - x = 212.796, 213.756, 214.716
    * - ``core_rst_n``, ``ring_rst_n``, ``test_mode``, ``scan_en``
      - west, M4
      - y = 6.540, 7.548, 8.604, 9.612
@@ -156,25 +156,25 @@ with the workload's activity, at 0.70 V.
      - ``REDUCED``
      - run
    * - block (top with four lanes)
-     - 100.5 mW, 143 mA
-     - about 80.7 mW, 115 mA
-     - ``release_1_0_2``; ``REDUCED`` from ``power_reduced_1_0_2``, as below
+     - 100.7 mW, 144 mA
+     - about 81.0 mW, 116 mA
+     - ``build_1_2_0``; ``REDUCED`` as below
    * - top cells and SRAMs
-     - 67.9 mW, 97.1 mA
-     - 50.5 mW, 72.1 mA
+     - 68.0 mW, 97.2 mA
+     - 50.5 mW, 72.2 mA
      - the block less four lanes
    * - one lane
-     - 8.13 mW, 11.6 mA
-     - 7.57 mW, 10.8 mA
-     - ``release_1_0_2``, equal to ``release_1_0_1``; ``REDUCED`` as below
+     - 8.17 mW, 11.7 mA
+     - 7.61 mW, 10.9 mA
+     - ``build_1_2_0``; ``REDUCED`` as below
    * - static drop, top
-     - 1.400% ``VDD``, 1.608% ``VSS`` (limit 2%)
+     - 1.556% ``VDD``, 1.660% ``VSS`` (limit 2%)
      -
-     - ``release_1_0_2``
+     - ``build_1_2_0``
    * - static drop, lane
-     - 0.452% ``VDD``, 0.434% ``VSS`` (limit 1%)
+     - 0.426% ``VDD``, 0.453% ``VSS`` (limit 1%)
      -
-     - ``release_1_0_2``
+     - ``build_1_2_0``
 
 All figures are estimates, because the SRAMs have only a typical model. Each SRAM counts with its
 Liberty power and the 1.5 mW that the specification adds. The ``REDUCED`` figures come from the
@@ -182,10 +182,9 @@ sign-off's power check with ``signoff/moorhen_hdr_reduced.toml`` and
 ``signoff/moorhen_lane_reduced.toml`` on the same databases. Both run the bench's
 ``test=workload_reduced``, which switches to ``pll_b`` at the strobe of a short ``FULL`` frame and
 then runs the bursts of ``test=workload`` in ``REDUCED``, and count power from 2.7 us, after the
-switch. The top's run on the databases of ``release_1_0_2`` (run ``power_reduced_1_0_2``)
-counts each lane at its ``FULL`` power (83.0 mW in all), so the block's
-``REDUCED`` figure takes the top's own 50.5 mW and four lanes at the 7.57 mW of the lane's own
-``REDUCED`` run.
+switch. The top's run on the databases of ``build_1_2_0`` counts each lane at its ``FULL`` power
+(83.21 mW in all), so the block's ``REDUCED`` figure takes the top's own 50.5 mW and four lanes at
+the 7.61 mW of the lane's own ``REDUCED`` run.
 
 Clocks
 ======
@@ -212,8 +211,8 @@ Clocks
 Both PLLs must run in both rate modes. ``pll_a``, ``pll_b`` and ``ring_clk`` are asynchronous to
 each other. The chip's tree must reach each clock port early by the insertion delay of the top, so
 that the top's registers see the edge with the chip's own. The figures are measured from the port
-by the clock check (``clock_targets.py``) on the routed and ECO'd levels of ``release_1_0_2``. Each is the mean over the registers of that clock, with the range in parentheses. ``pll_b`` is
-delayed by about 85 ps at the slow corner ahead of its port buffer, so that it reaches the lanes no
+by the clock check (``clock_targets.py``) on the routed and ECO'd levels of ``build_1_2_0``. Each is the mean over the registers of that clock, with the range in parentheses. ``pll_b`` is
+delayed by about 107 ps at the slow corner (five buffers) ahead of its port buffer, so that it reaches the lanes no
 more than 15 ps before ``ring_clk``.
 
 .. list-table::
@@ -223,27 +222,27 @@ more than 15 ps before ``ring_clk``.
      - SS (ps)
      - FF (ps)
    * - ``pll_a``, top core
-     - 414.9 (391.9 to 449.1)
-     - 260.6 (237.0 to 294.2)
+     - 418.4 (397.0 to 451.9)
+     - 260.0 (235.1 to 294.9)
    * - ``pll_b``, top core
-     - 515.3 (492.4 to 549.5)
-     - 325.3 (301.7 to 358.9)
+     - 519.8 (498.4 to 553.3)
+     - 325.4 (300.4 to 360.3)
    * - ``ring_clk``, top ring
-     - 489.2 to 492.0
-     - 320.0 to 322.8
+     - 461.1 to 466.1
+     - 299.8 to 304.8
    * - ``pll_a`` at the lanes' clock pins
-     - 159.4 to 182.1
-     - 109.9 to 129.7
+     - 163.7 to 170.9
+     - 111.5 to 118.1
    * - ``pll_b`` at the lanes' clock pins
-     - 263.7 to 271.9
-     - 176.8 to 184.9
+     - 269.5 to 278.0
+     - 182.9 to 187.7
    * - lane core registers from the lane's clock pin
-     - 281.0 (267.3 to 302.6)
-     - 167.0 (157.4 to 182.6)
+     - 280.9 (265.7 to 293.2)
+     - 166.9 (156.6 to 179.6)
 
 TT and ``scan_clk`` were not measured. The ``min_clock_tree_path`` and ``max_clock_tree_path``
 entries of the Liberty views do not match these insertions (for ``ring_clk`` the top's slow view
-gives 473.7 ps rising and 280.5 ps falling as the minimum and 278.7 and 301.4 ps as the maximum),
+of release 1.0.2 gave 473.7 ps rising and 280.5 ps falling as the minimum and 278.7 and 301.4 ps as the maximum),
 and should not be used to balance the chip's tree.
 
 Clock switch
@@ -405,25 +404,25 @@ its stream.
      - level
      - length (flops)
      - ``scan_out`` inverted
-   * - 8k to 8k + 3
+   * - 8k and 8k + 1
+     - lane k
+     - 484
+     - no
+   * - 8k + 2 to 8k + 7
      - lane k
      - 483
      - yes
-   * - 8k + 4 to 8k + 7
-     - lane k
-     - 482
-     - no
-   * - 32 to 34
+   * - 32 to 36
      - top
-     - 369
+     - 373
      - yes
-   * - 35 to 39
+   * - 37 to 39
      - top
-     - 368
+     - 372
      - no
 
 The scan shift simulation (``scan_shift.py``) passed on the 40 chains of the routed top and the 8 of the lane in
-``release_1_0_2``.
+``build_1_2_0``.
 
 Results
 =======
@@ -432,23 +431,23 @@ Results
    :header-rows: 1
 
    * - figure
-     - lane (``release_1_0_2``)
-     - top (``release_1_0_2``)
+     - lane (``build_1_2_0``)
+     - top (``build_1_2_0``)
    * - setup WNS, ``FULL`` SS / TT / FF (ps)
-     - +128.7 / +252.6 / +298.2
-     - +25.6 / +133.4 / +182.5
+     - +175.7 / +267.2 / +307.2
+     - +23.1 / +166.8 / +219.6
    * - setup WNS, ``REDUCED`` SS / TT / FF (ps)
-     - +368.0 / +367.5 / +370.2
-     - +304.8 / +377.4 / +372.2
+     - +363.5 / +364.5 / +368.0
+     - +275.2 / +376.0 / +372.4
    * - hold WNS, ``FULL`` and ``REDUCED``, SS / TT / FF (ps)
-     - +19.8 / +11.0 / +4.5
-     - +32.7 / +22.5 / +8.7
+     - +17.3 / +9.0 / +2.9
+     - +27.3 / +20.1 / +10.6
    * - DRC, LVS
      - clean, LVS by metal trace
      - clean, LVS by metal trace
    * - static drop
-     - 0.452% (limit 1%)
-     - 1.608% (limit 2%)
+     - 0.453% (limit 1%)
+     - 1.660% (limit 2%)
    * - sign-off
      - SIGNOFF PASS
      - SIGNOFF PASS
@@ -456,7 +455,7 @@ Results
 Setup and hold of the top rest on the SRAM's typical model with a 10% derate, so they are
 estimates. ASAP7 has no LVS deck, so LVS is a trace of the metal against the netlist. DRC judges
 the rules that stock ASAP7 blocks pass. Flat timing of both levels together, an own check, meets
-setup by 25.6 ps and hold by 4.5 ps, with the ``SI`` checks disabled in ``FULL`` and ``REDUCED`` as
+setup by 23.1 ps and hold by 5.3 ps, with the ``SI`` checks disabled in ``FULL`` and ``REDUCED`` as
 in the hand-off SDCs.
 
 Known limitations
@@ -464,9 +463,9 @@ Known limitations
 
 - The SRAM model has a typical view and an abstract only. Its cells are empty in the GDS, and
   every figure that involves it is an estimate.
-- The top's ``VSS`` drop (1.608%) leaves 0.39% of its 2% share, at an SRAM clock buffer of
-  ``u_bank_amb1``. The chip's bumps must sit where the sign-off's sources stand.
-- The insertion delay of ``REDUCED`` to the lane flops (570.3 ps) is 30 ps under the 600 ps limit,
+- The top's ``VSS`` drop (1.660%) leaves 0.34% of its 2% share, at a clock leaf buffer over the
+  SRAM row (160.4, 98.3 um). The chip's bumps must sit where the sign-off's sources stand.
+- The insertion delay of ``REDUCED`` to the lane flops (569.2 ps) is 31 ps under the 600 ps limit,
   because of the delay on ``pll_b``.
 - Two builds of the top from one placed database give the same layout, netlist and parasitics,
   but their databases differ from global route on in data that the DEF does not hold

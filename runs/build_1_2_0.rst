@@ -153,8 +153,8 @@ both levels' GDS, LEF, netlist, Liberty at the slow, typical and fast corners, S
 FF and the SDC of each mode, 24 files, listed with their hashes in ``MANIFEST.txt``. The manifest
 names the commit as 33e4354-dirty: ``make signoff`` rewrote ``runs/signoff.csv`` with
 ``--record``, and ``make pictures``, run beside the hand-off, redrew ``runs/pictures/``, both inside
-the clone; those files are committed from it. No release is called from this build, because the
-integration notes' figures still describe release 1.0.2.
+the clone; those files are committed from it. Release 1.2 is called from this build, with the
+integration notes' figures brought to it.
 
 Figures against build 1.1
 =========================

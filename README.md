@@ -16,16 +16,15 @@ commit 33e4354).
 
 ## Status
 
-Release 1.0.2 is the last release. Build 1.2 lays out the mended RTL: a clean clone of commit
-33e4354 with an empty build folder ran `make signoff` and then `make handoff`, and both passed
-with nothing built by hand (run `build_1_2_0`, `runs/build_1_2_0.rst`). Both levels are **signed
-off** from that build in `FULL`, `REDUCED` and `SHIFT`: SIGNOFF PASS for the lane (27 checks) and
-the top (29 checks), `signoff run --release` PASS on both, and every own check of `make signoff`
-passed. `signoff/pending` is empty, and `runs/signoff.csv` holds this build's figures. No release
-is called from it yet, because the integration notes' figures (outline, pin positions, clock
-arrivals, power and drop) still describe release 1.0.2; the notes' description of the behaviour
-is that of this build. Build 1.1, the first layout of the mended ring and clock selection, signed
-off its lane and missed the top's setup in `FULL` at SS by 16.4 ps (`runs/build_1_1_0.rst`).
+Release 1.2 is the present release. A clean clone of commit 33e4354 with an empty build folder
+ran `make signoff` and then `make handoff`, and both passed with nothing built by hand (run
+`build_1_2_0`, `runs/build_1_2_0.rst`). Both levels are **signed off** in `FULL`, `REDUCED` and
+`SHIFT`: SIGNOFF PASS for the lane (27 checks) and the top (29 checks), `signoff run --release`
+PASS on both (28 and 30 checks), and every own check of `make signoff` passed. `signoff/pending`
+is empty, and `runs/signoff.csv` holds this build's figures, as do the integration notes. Release
+1.0.2 was the one before. Build 1.1, the first layout of the mended ring and clock selection,
+signed off its lane and missed the top's setup in `FULL` at SS by 16.4 ps
+(`runs/build_1_1_0.rst`), and was not released.
 
 A ring capture met by a core reset loads, within the 8 idle cycles, the image of the last core
 cycle before the reset, however soon it follows an earlier core reset, and a capture made during
