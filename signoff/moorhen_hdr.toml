@@ -68,7 +68,7 @@ scheme = "other"
 from = ["core_rst_n"]
 to = ["u_rate.core_released"]
 modes = ["FULL", "REDUCED"]
-reason = "core reset into its one-flop release at the first ring edge after the rise, which the top's and the lanes' core reset follow; the release clears only two-flop reset synchronisers and is sampled by the ring segments' two-flop synchronisers of the core reset, and the ring-clock selection and snapshot that it freezes are read a ring period later at the earliest; the testbench sweeps the rise against ring_clk"
+reason = "core reset into its one-flop release at the first ring edge after the rise, which the top's and the lanes' core reset follow; the release clears only two-flop reset synchronisers and the ring segments' stop flops, each read only by a second stage, and is sampled by the ring segments' two-flop synchronisers of the core reset, and the ring-clock selection and snapshot that it freezes are read a ring period later at the earliest; the testbench sweeps the rise against ring_clk"
 
 [[crossing]]
 scheme = "reset"
@@ -142,7 +142,7 @@ reason = "ring registers, copied by the core only after the update request has p
 scheme = "qualified"
 from = ["u_ring.hold_q"]
 to = ["u_ring.shift_q"]
-reason = "status hold register, loaded into the shift flops after the capture acknowledge has passed its synchroniser, or, for a capture made while the core reset was high, at the third ring edge after a core reset fell, as the ring's synchroniser of the core reset shows it, when the core clock has stopped and the hold register stands still"
+reason = "status hold register, loaded into the shift flops after the capture acknowledge has passed its synchroniser, or, for a capture made while the core reset was high, at the second ring edge after a core reset fell, as the ring's stop flop and its second stage show it, when the core clock has stopped and, with a core reset of at least 20 ns, has not yet restarted, so that the hold register stands still"
 
 [[crossing]]
 scheme = "other"

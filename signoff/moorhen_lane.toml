@@ -54,7 +54,7 @@ load_ff = 4
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["FULL", "REDUCED"]
-reason = "core reset, asynchronous at the port, released through two-flop synchronisers in the pll_a, pll_b, core and ring domains"
+reason = "core reset, asynchronous at the port, released through two-flop synchronisers in the pll_a, pll_b, core and ring domains; the ring segment's stop flop, cleared by it, is read only by its second stage"
 
 [[crossing]]
 scheme = "reset"
@@ -95,7 +95,7 @@ reason = "ring registers, copied by the core only after the update request has p
 scheme = "qualified"
 from = ["u_ring.hold_q"]
 to = ["u_ring.shift_q"]
-reason = "status hold register, loaded into the shift flops after the capture acknowledge has passed its synchroniser, or, for a capture made while the core reset was high, at the third ring edge after a core reset fell, as the ring's synchroniser of the core reset shows it, when the core clock has stopped and the hold register stands still"
+reason = "status hold register, loaded into the shift flops after the capture acknowledge has passed its synchroniser, or, for a capture made while the core reset was high, at the second ring edge after a core reset fell, as the ring's stop flop and its second stage show it, when the core clock has stopped and, with a core reset of at least 20 ns, has not yet restarted, so that the hold register stands still"
 
 # lockup latches, added by the chain stitch
 

@@ -1,7 +1,7 @@
 module moorhen_hdr_tb;
 
   localparam int SETS_MAX = 24576;
-  localparam int FRAMES_MAX = 192;
+  localparam int FRAMES_MAX = 256;
   localparam int RING_MAX = 256;
   localparam int QUEUE_SIZE = 64;
   localparam int LATENCY = 17;
@@ -329,13 +329,17 @@ module moorhen_hdr_tb;
     end
   end
 
+  // ring_clk runs at RING_PERIOD, except where a point of the capture_then_reset kind asks for it a
+  // little slower
+  real ring_half = RING_PERIOD / 2.0;
+
   initial begin
     #1.3;
     forever begin
       ring_clk = 1;
-      #5.0;
+      #(ring_half);
       ring_clk = 0;
-      #5.0;
+      #(ring_half);
     end
   end
 
@@ -948,17 +952,26 @@ module moorhen_hdr_tb;
 
   // A capture, then a core reset that falls offset after the capture's edge. The read after the
   // 8 idle cycles must give the image from before the reset, and goes back with one field changed
-  // (the difference of the record's two vectors) before the update.
+  // (the difference of the record's two vectors) before the update. The offset has a part in
+  // 10 ps units (bits 16 to 23), and ring_clk may run slower by the record's bits 112 to 119, in
+  // 10 ps units, from before the capture to the end of the point.
   task automatic capture_then_reset();
     logic [191:0] value;
     logic [191:0] change;
     realtime offset;
     realtime length;
+    realtime ring_slow;
     bit unused;
-    offset = offset_tenths() / 10.0;
+    offset = offset_tenths() / 10.0 + field(record, 16, 8) / 100.0;
     length = field(record, 120, 8);
+    ring_slow = field(record, 112, 8) / 100.0;
     change = ring_table[field(record, 48, 8)] ^ ring_table[field(record, 56, 8)];
     wait_blanking();
+    if (ring_slow > 0.0) begin
+      @(posedge ring_clk);
+      ring_half = (RING_PERIOD + ring_slow) / 2.0;
+      repeat (2) @(posedge ring_clk);
+    end
     ring_cycle(0, 1, 0, 0, unused);
     @(posedge ring_clk);
     fork
@@ -974,10 +987,16 @@ module moorhen_hdr_tb;
       end
     join
     compare_ring(value, ring_table[field(record, 56, 8)],
-                 $sformatf("read after a capture and a core reset %0.1f ns after it, %0.0f ns long", offset, length));
+                 $sformatf("read after a capture and a core reset %0.2f ns after it, %0.0f ns long, ring_clk period %0.2f ns",
+                           offset, length, 2.0 * ring_half));
     ring_transfer(1, 1, '0, 0, value);
     compare_ring(value, ring_table[field(record, 64, 8)],
-                 $sformatf("capture after the update that followed a core reset %0.1f ns after a capture", offset));
+                 $sformatf("capture after the update that followed a core reset %0.2f ns after a capture", offset));
+    if (ring_slow > 0.0) begin
+      @(posedge ring_clk);
+      ring_half = RING_PERIOD / 2.0;
+      @(posedge ring_clk);
+    end
   endtask
 
   // A core reset of 40 ns that ends phase after a ring edge, a capture on the record's ring edge

@@ -570,9 +570,12 @@ class Case:
         record.update(fields)
         self.records.append(record)
 
-    def capture_then_reset(self, offset, length, change):
-        """A capture, then a core reset offset (100 ps units) after its ring edge and length ns long. The image
-        read after the 8 idle cycles is shifted back through change and updated."""
+    def capture_then_reset(self, offset, length, change, fine=0, ring_slow=0):
+        """A capture, then a core reset offset (100 ps units) and fine (10 ps units) after its ring edge and length
+        ns long, with ring_clk slower by ring_slow (10 ps units) from before the capture. The image read after the
+        8 idle cycles is shifted back through change and updated."""
+        if not (0 <= fine < 100 and 0 <= ring_slow < 256):
+            raise ValueError("the fine offset and the ring's slowing each take one byte")
         block = self.block
         reduced = block.rate_sel
         before = block.capture()
@@ -580,7 +583,8 @@ class Case:
         written = change(before)
         block.ring_update(written)
         self.point(CAPTURE_THEN_RESET, reduced, capture=self.ring_entry(before), write=self.ring_entry(written),
-                   aux=self.ring_entry(block.capture()), offset=offset, length=length)
+                   aux=self.ring_entry(block.capture()), offset=offset, length=length, end_gap=fine,
+                   shift=ring_slow)
 
     def capture_after_reset(self, phase, edge, offset, length, change):
         """A core reset of 40 ns whose rise comes phase (100 ps units) after a ring_clk edge, a capture on the
@@ -794,6 +798,7 @@ def run_both_resets(kind, seed):
     case.frame(small_lanes(case), capture=True)
     if kind == "capture":
         captures_then_reset(case)
+        captures_then_short_reset(case)
         captures_in_reset(case)
         captures_after_reset(case)
     return case
@@ -1051,6 +1056,26 @@ def captures_then_reset(case):
         case.frame(small_lanes(case), write=with_top_field(settings, "clk_sel", clk_sel))
         case.frame(small_lanes(case))
         case.capture_then_reset(offset, length, lambda vector: with_top_field(vector, "amp_target", 55))
+    case.frame(small_lanes(case), capture=True)
+
+
+def captures_then_short_reset(case):
+    """Captures met by a core reset of the minimum length, 20 ns, 20 to 180 ps after their ring edge, with ring_clk
+    at 100 MHz and up to 1 % slower, two or three frames after the last core reset, so that the status read
+    differs from the one after the reset."""
+    settings = config(amp_target=77, amp_hyst=3, amb_target=111, sat_level=[3000, 3500, 3800, 4000]).ring_vector()
+    # the ring's slowing and the offset after the capture's edge in 10 ps units, clk_sel, and the frames between
+    # the last core reset and the capture
+    points = [(5, 2, 0, 3), (5, 5, 0, 2), (5, 8, 0, 3), (5, 10, 0, 2), (10, 2, 0, 3), (10, 6, 0, 2), (10, 12, 0, 3),
+              (10, 18, 0, 2), (0, 2, 0, 3), (5, 5, 1, 3)]
+    for ring_slow, offset, clk_sel, frames in points:
+        # both resets before the first frame, then the write of the settings, which the ring reset cleared
+        case.frame(small_lanes(case), reset_before=True)
+        case.frame(small_lanes(case), write=with_top_field(settings, "clk_sel", clk_sel))
+        if frames == 3:
+            case.frame(small_lanes(case))
+        case.capture_then_reset(offset // 10, 20, lambda vector: with_top_field(vector, "amp_target", 55),
+                                fine=offset % 10, ring_slow=ring_slow)
     case.frame(small_lanes(case), capture=True)
 
 

@@ -13,6 +13,7 @@ module ring_segment #(
   input  logic                         core_reset_n,
   input  logic                         core_rst_n,
   input  logic                         core_released,
+  input  logic                         test_mode,
   input  logic                         ring_si,
   output logic                         ring_so,
   input  logic                         ring_shift,
@@ -49,10 +50,12 @@ module ring_segment #(
   logic [CONFIG_BITS-1:0] ring_value;
   logic [CONFIG_BITS-1:0] reset_copy;
   logic                   core_seen;
-  logic                   core_seen_d_q;
-  logic                   core_fall;
+  logic                   core_stop_n;
+  logic                   core_up_q;
+  logic                   core_up_d_q;
   logic [1:0]             capture_started_q;
   logic                   capture_live_q;
+  logic                   capture_live;
 
   // command window
   // the extra stage keeps commands out for three ring_clk cycles after ring_rst_n rises
@@ -121,8 +124,9 @@ module ring_segment #(
     .q    (update_ack_ring)
   );
 
-  // Ring domain view of the core reset: a plain two-flop synchroniser, so that the ring sees
-  // every level of core_rst_n that a ring edge sampled, two edges late, however short.
+  // Ring domain views of the core reset.
+  // The level that each ring edge sampled, through a plain two-flop synchroniser, two edges late:
+  // a capture is live if core_rst_n was high at its edge.
   sync_cell u_sync_core (
     .clk  (ring_clock),
     .rst_n(1'b1),
@@ -130,21 +134,35 @@ module ring_segment #(
     .q    (core_seen)
   );
 
-  always_ff @(posedge ring_clock) begin
-    core_seen_d_q <= core_seen;
+  // The stop: core_up_q falls with core_rst_n and rises at the first ring edge after it rises, and
+  // core_up_d_q, the second stage, shows a fall between ring edges k and k+1 from edge k+1 on. A
+  // core reset lasts at least 20 ns, two ring periods, so the top releases the core at edge k+2
+  // at the earliest, and every core clock opens some pll edges after that: at edge k+2 the
+  // hold register still stands still.
+  assign core_stop_n = core_rst_n | test_mode;
+
+  always_ff @(posedge ring_clock or negedge core_stop_n) begin
+    if (!core_stop_n) begin
+      core_up_q <= 1'b0;
+    end else begin
+      core_up_q <= 1'b1;
+    end
   end
 
-  // A fall of core_rst_n between ring edges k and k+1, marked at edge k+3. The core clock stops
-  // within a core cycle of the fall, so the hold register stands still by then.
-  assign core_fall = core_seen_d_q & ~core_seen;
+  always_ff @(posedge ring_clock) begin
+    core_up_d_q <= core_up_q;
+  end
 
   // capture request, ring side
   // A capture made on a ring edge at which core_rst_n was high is live: if a core reset falls
   // before the core has answered, the hold register, the image of the last core cycle before
-  // the reset, loads at the third ring edge after the fall. A capture made on an edge at which
-  // core_rst_n was low waits for the core's answer after the reset.
+  // the reset, loads at the second ring edge after the fall. A capture made on an edge at which
+  // core_rst_n was low waits for the core's answer after the reset. The stop stays low until the
+  // second ring edge after the rise, while a live capture is known only at the second ring edge
+  // after its own, which comes later than that, so a stop from an earlier reset never loads one.
   assign capture_start = (capture_command | capture_pending_q) & ~capture_request_q & ~capture_ack_ring;
-  assign capture_load = capture_request_q & (capture_ack_ring | (core_fall & capture_live_q));
+  assign capture_live = capture_started_q[1] ? core_seen : capture_live_q;
+  assign capture_load = capture_request_q & (capture_ack_ring | (~core_up_d_q & capture_live));
 
   always_ff @(posedge ring_clock) begin
     if (!ring_reset_n) begin

@@ -113,6 +113,7 @@ module moorhen_lane #(
     .core_reset_n(core_reset_n),
     .core_rst_n  (core_rst_n),
     .core_released(1'b1),
+    .test_mode   (test_mode),
     .ring_si     (ring_si),
     .ring_so     (ring_so),
     .ring_shift  (ring_shift),

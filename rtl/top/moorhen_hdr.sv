@@ -180,6 +180,7 @@ module moorhen_hdr (
     .core_reset_n(core_reset_n),
     .core_rst_n  (core_go_n),
     .core_released(core_released),
+    .test_mode   (test_mode),
     .ring_si     (ring_si),
     .ring_so     (ring_link[0]),
     .ring_shift  (ring_shift),
