@@ -379,7 +379,8 @@ segment:
 
 1. Pulse ``ring_capture`` and leave 8 idle cycles. A capture made while ``core_rst_n`` is low,
    or on the first ``ring_clk`` edge after it rises, needs until 60 ns after the rise of
-   ``core_rst_n`` instead, if that is later.
+   ``core_rst_n`` instead, if that is later, or after the rise of a further core reset that falls
+   before then.
 2. Shift 192 times with ``ring_shift``, reading each bit from ``ring_so`` and driving the new value
    of the same stream bit on ``ring_si``.
 3. Leave 8 idle cycles and pulse ``ring_update``. The core takes the new values within 100 ns.

@@ -42,7 +42,7 @@ Top ports
      - in
      - 1
      - west
-     - core reset, asynchronous, active low
+     - core reset, asynchronous, active low, at least 20 ns low
    * - ``ring_rst_n``
      - in
      - 1
@@ -318,10 +318,12 @@ Where requests meet
      - takes effect at the next strobe, like any other update
    * - ``core_rst_n`` falling after a ``ring_capture``
      - the shift flops load the image of the last core cycle before the reset, within the 8 cycles,
-       however soon the capture follows the end of an earlier core reset
+       however soon the capture follows the end of an earlier core reset, from the second
+       ``ring_clk`` edge after its rise on
    * - ``ring_capture`` while ``core_rst_n`` is low, or on the first ``ring_clk`` edge after it rises
      - completes once the core reset ends: the shift flops have loaded 60 ns after ``core_rst_n``
-       rises, and no other command may come before then
+       rises, or, if a further core reset falls before then, 60 ns after its rise, and no other
+       command may come before then
 
 Lane ports
 ==========

@@ -355,7 +355,18 @@ then:
 - strobes at the next ``tg_frame_end`` by the ratio step from ``L = 0``, with a pass (at ``N = 0``)
   only for a frame opened after the clear.
 
-The minimum length of ``core_rst_n`` low is 20 ns.
+A ``ring_capture`` that a fall of ``core_rst_n`` meets before the core has answered it loads the
+shift flops with the image of the last core cycle before the reset, configuration and status,
+within the 8 ``ring_clk`` cycles after the capture, if it came on a ``ring_clk`` edge at which
+``core_rst_n`` was high and at least the second after an earlier core reset rose. A capture made
+while ``core_rst_n`` is low, or on the first ``ring_clk`` edge after it rises, completes after the
+reset, with the image from after it, 60 ns after the rise at the latest, or 60 ns after the rise
+of a further core reset that falls before then (Moorhen-HDR interface, where requests meet).
+
+The minimum length of ``core_rst_n`` low is 20 ns, two ``ring_clk`` periods: the top releases the
+core no earlier than the second ``ring_clk`` edge after the fall, and every core clock restarts only
+some PLL edges after the release, so a capture that the reset meets loads at that edge from a
+hold register that still stands still.
 
 Ring reset
 ----------

@@ -27,9 +27,11 @@ signed off its lane and missed the top's setup in `FULL` at SS by 16.4 ps
 (`runs/build_1_1_0.rst`), and was not released.
 
 A ring capture met by a core reset loads, within the 8 idle cycles, the image of the last core
-cycle before the reset, however soon it follows an earlier core reset, and a capture made during
-a core reset, or on the first `ring_clk` edge after it, has loaded 60 ns after `core_rst_n`
-rises. The top releases the core reset of every level at the first `ring_clk` edge after
+cycle before the reset, however soon it follows an earlier core reset, from the second `ring_clk`
+edge after its rise on. It loads at the second `ring_clk` edge after the fall, before a core reset
+of the minimum length, 20 ns, lets any core clock restart. A capture made during a core reset, or
+on the first `ring_clk` edge after it, has loaded 60 ns after `core_rst_n` rises, or after the
+rise of a further core reset that falls before then. The top releases the core reset of every level at the first `ring_clk` edge after
 `core_rst_n` rises, and `rate_sel` and the top's copy of its ring registers are taken on that
 edge, with a ring reset asserted before it in effect, so every mux opens once, on that selection.
 `ring_rst_n` is bounded to 2 ns at the five ring reset synchronisers, and the first ring command
