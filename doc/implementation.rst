@@ -415,9 +415,14 @@ Routed ECO
 Each level ends in a flow variant ``eco``, which repairs hold on the routed database with its
 extracted parasitics at both corners, legalises only the new cells, removes every signal wire and
 routes the level again on its global routes, then runs the flow's final report and GDS stages.
-The lane's ECO (``lane_eco.tcl``) reads the ``SHIFT`` constraints. Its session counts the port
-delays from the slow corner's mean clock arrival, about 10 ps later than the fast corner's that
-sign-off takes for hold, so it repairs with a margin of 14 ps. Before the hold repair it gives
+The lane's ECO (``lane_eco.tcl``) reads the ``SHIFT`` constraints with ``scan_en`` left free:
+``scan_en`` is also the test enable of the pipeline clock gates, and held at 1 it leaves every
+register behind them untimed in the ECO's session, while sign-off checks their data inputs for
+hold in every mode. Its session counts the port delays from the slow corner's mean clock arrival,
+about 10 ps later than the fast corner's that sign-off takes for hold, and the new routing of
+every net moves a register path's hold slack at the fast corner by up to 12.7 ps (the first run
+of build 1.3), so it repairs with a margin of 20 ps. Before the hold
+repair it gives
 each clock leaf buffer whose sinks see more than 58 ps of slew at the slow corner the next size,
 because the tree builder does not hold its leaves to the sign-off limit of 60 ps. The top's
 (``hdr_eco.tcl``) reads the flow constraints and adds the shift budgets of the ring and

@@ -17,9 +17,11 @@ export HOLD_SLACK_MARGIN = 8
 # Hold repair of one sign-off mode on the routed lane (lane_eco.tcl), written as the fill
 # stage of the variant eco and finished by the flow's final report and GDS stages. The port
 # delays of the ECO's session count from the slow corner's mean clock arrival, about 10 ps
-# later than the fast corner's that sign-off takes for hold, so the margin covers that.
+# later than the fast corner's that sign-off takes for hold, and the ECO then routes every
+# signal and clock net again, which moved a register path's hold slack at the fast corner by
+# 12.7 ps in the first run of build 1.3 (+9.8 to -2.9 ps). The margin covers both with room.
 # Clock leaves are held to the sign-off slew limit of 60 ps at the slow corner.
 export LANE_ECO_MODE ?= SHIFT
-export LANE_ECO_HOLD_MARGIN = 14
+export LANE_ECO_HOLD_MARGIN = 20
 export LANE_ECO_CLOCK_SLEW = 58
 export LANE_ECO_SOURCE = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base

@@ -27,6 +27,13 @@ foreach corner {slow fast} {
 }
 set ::clock_tree_built 1
 read_sdc $sdc
+# SHIFT holds scan_en at 1, and scan_en is the test enable of the pipeline clock gates. With
+# it held this session times no path to the registers behind those gates, while sign-off's
+# hold check reaches their data inputs in every mode. The session therefore leaves scan_en
+# free, so that the repair sees the data and scan paths of every register on scan_clk.
+if { $mode eq "SHIFT" } {
+  unset_case_analysis [get_ports scan_en]
+}
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
