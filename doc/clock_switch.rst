@@ -111,7 +111,7 @@ Measured times
 The switch simulation (``scripts/sim/switch_sim.py``) runs both levels' routed netlists together,
 with 1 ps for every cell and 50 ps clock-to-output for every register. The figures below come from
 its run on the routed and ECO'd netlists of both levels that ``make signoff`` built in run
-``build_1_2_0``. Times are those of the unit-delay simulation, so they confirm the
+``build_1_3_0``. Times are those of the unit-delay simulation, so they confirm the
 cycle counts and ordering above, not the delays of a corner.
 
 .. list-table::
@@ -122,12 +122,12 @@ cycle counts and ordering above, not the delays of a corner.
      - ``REDUCED`` to ``FULL``
      - bound
    * - ``rate_sel`` after ``tg_ratio_strobe``
-     - 28.631 ns
-     - 22.835 ns
+     - 28.629 ns
+     - 22.831 ns
      - 33 ns
    * - first edge of the new clock after ``rate_sel``, five muxes
-     - 4.434 to 4.440 ns
-     - 4.416 to 4.422 ns
+     - 4.438 to 4.443 ns
+     - 4.418 to 4.423 ns
      - 12 ns
    * - shortest core clock phase, every level
      - 444.444 ps

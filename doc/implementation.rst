@@ -421,7 +421,8 @@ register behind them untimed in the ECO's session, while sign-off checks their d
 hold in every mode. Its session counts the port delays from the slow corner's mean clock arrival,
 about 10 ps later than the fast corner's that sign-off takes for hold, and the new routing of
 every net moves a register path's hold slack at the fast corner by up to 12.7 ps (the first run
-of build 1.3), so it repairs with a margin of 20 ps. Before the hold
+of build 1.3, ``runs/build_1_3_0.rst``), so it repairs with a margin of 20 ps. In build 1.3 that
+added 2,937 hold buffers to the lane. Before the hold
 repair it gives
 each clock leaf buffer whose sinks see more than 58 ps of slew at the slow corner the next size,
 because the tree builder does not hold its leaves to the sign-off limit of 60 ps. The top's

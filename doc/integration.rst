@@ -2,13 +2,13 @@
 Moorhen-HDR integration notes
 =============================
 
-Moorhen-HDR is integrated as one hard macro, the top ``moorhen_hdr``, 427.518 x 105.03 um. It holds
-four placed copies of the hardened lane ``moorhen_lane`` (98.836 x 50.498 um) in a row along its
+Moorhen-HDR is integrated as one hard macro, the top ``moorhen_hdr``, 427.734 x 105.03 um. It holds
+four placed copies of the hardened lane ``moorhen_lane`` (98.895 x 50.528 um) in a row along its
 south edge and the eight histogram SRAMs (``fakeregfile_128x64``) in a row above them. The top
 routes on M1 to M7 and offers its supplies on M9. Its ports, ring registers and their behaviour are
 defined in the interface document (Moorhen-HDR interface). The figures below come from the routed
 and ECO'd databases of both levels that ``make signoff`` built from a clean checkout of commit
-33e4354 (run ``build_1_2_0``), unless a row names another run. Both levels are signed off.
+3d635ce (run ``build_1_3_0``), unless a row names another run. Both levels are signed off.
 
 Views
 =====
@@ -75,22 +75,22 @@ gives the pin spans of the routed top, in um from the lower left corner.
      - span (um)
    * - ``rd0_*``, ``mo0_*``
      - south (``rd``), north (``mo``), M5
-     - x = 9.564 to 103.500
+     - x = 9.564 to 103.548
    * - ``rd1_*``, ``mo1_*``
      - south (``rd``), north (``mo``), M5
-     - x = 114.396 to 208.332
+     - x = 114.444 to 208.428
    * - ``rd2_*``, ``mo2_*``
      - south (``rd``), north (``mo``), M5
-     - x = 219.228 to 313.164
+     - x = 219.324 to 313.308
    * - ``rd3_*``, ``mo3_*``
      - south (``rd``), north (``mo``), M5
-     - x = 324.060 to 417.996
+     - x = 324.204 to 418.188
    * - ``tg_frame_start``, ``tg_frame_end``, ``tg_ratio_strobe``, ``tg_ratio``
      - north, M5
-     - x = 210.780 to 216.540, on either side of the clocks
+     - x = 210.876 to 216.636, on either side of the clocks
    * - ``pll_a``, ``pll_b``, ``scan_clk``
      - north, M5
-     - x = 212.796, 213.756, 214.716
+     - x = 212.892, 213.852, 214.812
    * - ``core_rst_n``, ``ring_rst_n``, ``test_mode``, ``scan_en``
      - west, M4
      - y = 6.540, 7.548, 8.604, 9.612
@@ -156,25 +156,25 @@ with the workload's activity, at 0.70 V.
      - ``REDUCED``
      - run
    * - block (top with four lanes)
-     - 100.7 mW, 144 mA
-     - about 81.0 mW, 116 mA
-     - ``build_1_2_0``; ``REDUCED`` as below
+     - 102.3 mW, 146 mA
+     - about 82.5 mW, 118 mA
+     - ``build_1_3_0``; ``REDUCED`` as below
    * - top cells and SRAMs
-     - 68.0 mW, 97.2 mA
-     - 50.5 mW, 72.2 mA
+     - 67.9 mW, 97.0 mA
+     - 50.4 mW, 72.0 mA
      - the block less four lanes
    * - one lane
-     - 8.17 mW, 11.7 mA
-     - 7.61 mW, 10.9 mA
-     - ``build_1_2_0``; ``REDUCED`` as below
+     - 8.58 mW, 12.3 mA
+     - 8.01 mW, 11.4 mA
+     - ``build_1_3_0``; ``REDUCED`` as below
    * - static drop, top
-     - 1.556% ``VDD``, 1.660% ``VSS`` (limit 2%)
+     - 1.442% ``VDD``, 1.677% ``VSS`` (limit 2%)
      -
-     - ``build_1_2_0``
+     - ``build_1_3_0``
    * - static drop, lane
-     - 0.426% ``VDD``, 0.453% ``VSS`` (limit 1%)
+     - 0.325% ``VDD``, 0.365% ``VSS`` (limit 1%)
      -
-     - ``build_1_2_0``
+     - ``build_1_3_0``
 
 All figures are estimates, because the SRAMs have only a typical model. Each SRAM counts with its
 Liberty power and the 1.5 mW that the specification adds. The ``REDUCED`` figures come from the
@@ -182,9 +182,9 @@ sign-off's power check with ``signoff/moorhen_hdr_reduced.toml`` and
 ``signoff/moorhen_lane_reduced.toml`` on the same databases. Both run the bench's
 ``test=workload_reduced``, which switches to ``pll_b`` at the strobe of a short ``FULL`` frame and
 then runs the bursts of ``test=workload`` in ``REDUCED``, and count power from 2.7 us, after the
-switch. The top's run on the databases of ``build_1_2_0`` counts each lane at its ``FULL`` power
-(83.21 mW in all), so the block's ``REDUCED`` figure takes the top's own 50.5 mW and four lanes at
-the 7.61 mW of the lane's own ``REDUCED`` run.
+switch. The top's run on the databases of ``build_1_3_0`` counts each lane at its ``FULL`` power
+(84.76 mW in all), so the block's ``REDUCED`` figure takes the top's own 50.4 mW and four lanes at
+the 8.01 mW of the lane's own ``REDUCED`` run.
 
 Clocks
 ======
@@ -211,9 +211,10 @@ Clocks
 Both PLLs must run in both rate modes. ``pll_a``, ``pll_b`` and ``ring_clk`` are asynchronous to
 each other. The chip's tree must reach each clock port early by the insertion delay of the top, so
 that the top's registers see the edge with the chip's own. The figures are measured from the port
-by the clock check (``clock_targets.py``) on the routed and ECO'd levels of ``build_1_2_0``. Each is the mean over the registers of that clock, with the range in parentheses. ``pll_b`` is
-delayed by about 107 ps at the slow corner (five buffers) ahead of its port buffer, so that it reaches the lanes no
-more than 15 ps before ``ring_clk``.
+by the clock check (``clock_targets.py``) on the routed and ECO'd levels of ``build_1_3_0``. Each is the mean over the registers of that clock, with the range in parentheses. ``pll_b`` is
+delayed ahead of its port buffer, so that it reaches the lanes no more than 15 ps before
+``ring_clk``: in ``build_1_3_0`` by seven buffers, 150.5 ps at the tree stage's estimate from the
+placement.
 
 .. list-table::
    :header-rows: 1
@@ -222,23 +223,23 @@ more than 15 ps before ``ring_clk``.
      - SS (ps)
      - FF (ps)
    * - ``pll_a``, top core
-     - 418.4 (397.0 to 451.9)
-     - 260.0 (235.1 to 294.9)
+     - 410.6 (396.3 to 438.9)
+     - 257.5 (235.1 to 285.0)
    * - ``pll_b``, top core
-     - 519.8 (498.4 to 553.3)
-     - 325.4 (300.4 to 360.3)
+     - 552.5 (538.1 to 580.8)
+     - 348.5 (326.1 to 376.0)
    * - ``ring_clk``, top ring
-     - 461.1 to 466.1
-     - 299.8 to 304.8
+     - 493.9 to 499.5
+     - 323.4 to 329.2
    * - ``pll_a`` at the lanes' clock pins
-     - 163.7 to 170.9
-     - 111.5 to 118.1
+     - 135.5 to 157.1
+     - 93.5 to 114.2
    * - ``pll_b`` at the lanes' clock pins
-     - 269.5 to 278.0
-     - 182.9 to 187.7
+     - 279.4 to 288.1
+     - 185.8 to 193.9
    * - lane core registers from the lane's clock pin
-     - 280.9 (265.7 to 293.2)
-     - 166.9 (156.6 to 179.6)
+     - 288.3 (270.7 to 305.2)
+     - 170.9 (159.7 to 185.9)
 
 TT and ``scan_clk`` were not measured. The ``min_clock_tree_path`` and ``max_clock_tree_path``
 entries of the Liberty views do not match these insertions (for ``ring_clk`` the top's slow view
@@ -423,7 +424,7 @@ its stream.
      - no
 
 The scan shift simulation (``scan_shift.py``) passed on the 40 chains of the routed top and the 8 of the lane in
-``build_1_2_0``.
+``build_1_3_0``.
 
 Results
 =======
@@ -432,23 +433,23 @@ Results
    :header-rows: 1
 
    * - figure
-     - lane (``build_1_2_0``)
-     - top (``build_1_2_0``)
+     - lane (``build_1_3_0``)
+     - top (``build_1_3_0``)
    * - setup WNS, ``FULL`` SS / TT / FF (ps)
-     - +175.7 / +267.2 / +307.2
-     - +23.1 / +166.8 / +219.6
+     - +159.6 / +244.9 / +287.8
+     - +22.3 / +150.4 / +197.3
    * - setup WNS, ``REDUCED`` SS / TT / FF (ps)
-     - +363.5 / +364.5 / +368.0
-     - +275.2 / +376.0 / +372.4
+     - +331.6 / +344.9 / +353.9
+     - +282.6 / +376.8 / +372.5
    * - hold WNS, ``FULL`` and ``REDUCED``, SS / TT / FF (ps)
-     - +17.3 / +9.0 / +2.9
-     - +27.3 / +20.1 / +10.6
+     - +31.9 / +18.2 / +5.0
+     - +30.1 / +22.2 / +4.9
    * - DRC, LVS
      - clean, LVS by metal trace
      - clean, LVS by metal trace
    * - static drop
-     - 0.453% (limit 1%)
-     - 1.660% (limit 2%)
+     - 0.365% (limit 1%)
+     - 1.677% (limit 2%)
    * - sign-off
      - SIGNOFF PASS
      - SIGNOFF PASS
@@ -456,7 +457,7 @@ Results
 Setup and hold of the top rest on the SRAM's typical model with a 10% derate, so they are
 estimates. ASAP7 has no LVS deck, so LVS is a trace of the metal against the netlist. DRC judges
 the rules that stock ASAP7 blocks pass. Flat timing of both levels together, an own check, meets
-setup by 23.1 ps and hold by 5.3 ps, with the ``SI`` checks disabled in ``FULL`` and ``REDUCED`` as
+setup by 22.3 ps and hold by 6.0 ps, with the ``SI`` checks disabled in ``FULL`` and ``REDUCED`` as
 in the hand-off SDCs.
 
 Known limitations
@@ -464,9 +465,9 @@ Known limitations
 
 - The SRAM model has a typical view and an abstract only. Its cells are empty in the GDS, and
   every figure that involves it is an estimate.
-- The top's ``VSS`` drop (1.660%) leaves 0.34% of its 2% share, at a clock leaf buffer over the
-  SRAM row (160.4, 98.3 um). The chip's bumps must sit where the sign-off's sources stand.
-- The insertion delay of ``REDUCED`` to the lane flops (569.2 ps) is 31 ps under the 600 ps limit,
+- The top's ``VSS`` drop (1.677%) leaves 0.32% of its 2% share, at an SRAM clock buffer in the
+  SRAM row (166.6, 99.4 um). The chip's bumps must sit where the sign-off's sources stand.
+- The insertion delay of ``REDUCED`` to the lane flops (586.5 ps) is 13.5 ps under the 600 ps limit,
   because of the delay on ``pll_b``.
 - Two builds of the top from one placed database give the same layout, netlist and parasitics,
   but their databases differ from global route on in data that the DEF does not hold

@@ -64,6 +64,10 @@ rel1_1_0_first,moorhen_lane,signoff,173.0,0,-0.6,0,0,3390.3,,make signoff from a
 build_1_1_0,moorhen_lane,signoff,178.8,0,3.9,0,0,3384.2,21607,make signoff from a clean clone of c9d6d8d into an empty build folder (62.4% start; ECO sizes clock leaves and repairs hold at 14 ps): SIGNOFF PASS (27 checks); signoff --release PASS (28 checks); REDUCED power 7.535 mW
 build_1_1_0,moorhen_hdr,signoff,-16.4,-43.8,2.4,0,0,3008.9,21553,same run: SIGNOFF FAIL on slack alone (FULL SS setup on 5 endpoints of the statistics engine's cumulative sums; 28 checks passed); flat timing fails on the same paths; every other own check passed; make signoff failed and no release is called
 rel1_2_0_first,moorhen_lane,signoff,175.7,0,2.3,0,0,3382.0,21799,make signoff from a clean clone of 9d474c6 (ring capture after an earlier reset; pass tag on the pass clock): SIGNOFF FAIL on clock slew alone (64.9 ps at TT on 17 pins of one 40-sink leaf that spanned 95.8 um); not used further
-rel1_2_0_first,moorhen_hdr,signoff,23.1,0,9.4,0,0,2976.4,21094,same run: the top from that lane, signed off apart with its own --out: 28 checks passed, levels (the lane's verdict) and record failed; flat timing passed (+23.1 setup / +4.1 hold)
+rel1_2_0_first,moorhen_hdr,signoff,23.1,0,9.4,0,0,2976.4,21094,"same run: the top from that lane, signed off apart with its own --out: 28 checks passed, levels (the lane's verdict) and record failed; flat timing passed (+23.1 setup / +4.1 hold)"
 build_1_2_0,moorhen_lane,signoff,175.7,0,2.9,0,0,3385.1,21832,make signoff from a clean clone of 33e4354 into an empty build folder (tree stage splits leaf nets wider than 60 um): SIGNOFF PASS (27 checks); signoff --release PASS (28 checks); REDUCED power 7.614 mW
 build_1_2_0,moorhen_hdr,signoff,23.1,0,10.6,0,0,3009.8,21523,same run: SIGNOFF PASS (29 checks); every own check passed; make handoff passed after it; REDUCED power of the top's own cells 50.5 mW (83.21 mW with the lanes at their FULL power)
+rel1_3_0_first,moorhen_lane,signoff,,,-2.9,0,0,,,"make signoff from a clean clone of f689179 (ring capture loads at the second ring edge after a core reset's fall): SIGNOFF FAIL on hold alone, -2.9 ps at FF in every mode on 2 endpoints (u_scale/channel_scale[4].long_value_s6[8] to long_value_s7[8], +9.8 ps before the ECO); the ECO's SHIFT session held scan_en at 1 and timed no path to the registers behind the pipeline clock gates; its top was not signed off"
+lane_eco_margin25,moorhen_lane,signoff,155,0,1.5,0,0,,,"trial on the routed lane of rel1_3_0_first: ECO margin 25 ps with scan_en still held; sign-off slack and clocks only, both passed; the same endpoint untouched at +1.5 ps; clock slew 54.3 ps at TT; not used"
+build_1_3_0,moorhen_lane,signoff,159.6,0,5.0,0,0,3602.2,24743,"make signoff from a clean clone of 3d635ce into an empty build folder (the ECO times SHIFT with scan_en free and repairs hold to 20 ps: 2,937 hold buffers, 7 clock leaves sized up): SIGNOFF PASS (27 checks); clock slew 57.4 ps at TT; drop 0.325% / 0.365%"
+build_1_3_0,moorhen_hdr,signoff,22.3,0,4.9,0,0,2933.9,20373,"same run: SIGNOFF PASS (29 checks); signoff --release PASS (30 checks); every own check passed; make handoff passed after it; REDUCED power of the top's own cells 50.4 mW (84.76 mW with the lanes at their FULL power)"

@@ -11,19 +11,20 @@ shift (`SHIFT`) on one layout.
 
 ![The routed top: four lanes in a row along the south edge, the eight SRAMs upright in facing pairs in the north strip with the top's logic between them](runs/pictures/moorhen_hdr_routed.png)
 
-The routed top, 427.518 x 105.03 um, with the M8 and M9 supply grid over it (run `build_1_2_0`,
-commit 33e4354).
+The routed top, 427.734 x 105.03 um, with the M8 and M9 supply grid over it (run `build_1_3_0`,
+commit 3d635ce).
 
 ## Status
 
-Release 1.2 is the present release. A clean clone of commit 33e4354 with an empty build folder
+Release 1.3 is the present release. A clean clone of commit 3d635ce with an empty build folder
 ran `make signoff` and then `make handoff`, and both passed with nothing built by hand (run
-`build_1_2_0`, `runs/build_1_2_0.rst`). Both levels are **signed off** in `FULL`, `REDUCED` and
+`build_1_3_0`, `runs/build_1_3_0.rst`). Both levels are **signed off** in `FULL`, `REDUCED` and
 `SHIFT`: SIGNOFF PASS for the lane (27 checks) and the top (29 checks), `signoff run --release`
 PASS on both (28 and 30 checks), and every own check of `make signoff` passed. `signoff/pending`
 is empty, and `runs/signoff.csv` holds this build's figures, as do the integration notes. Release
-1.0.2 was the one before. Build 1.1, the first layout of the mended ring and clock selection,
-signed off its lane and missed the top's setup in `FULL` at SS by 16.4 ps
+1.2 (`runs/build_1_2_0.rst`) was the one before. The first build of the present RTL, a clean
+clone of f689179, missed the lane's hold at FF by 2.9 ps in every mode and was not released. Build
+1.1 signed off its lane and missed the top's setup in `FULL` at SS by 16.4 ps
 (`runs/build_1_1_0.rst`), and was not released.
 
 A ring capture met by a core reset loads, within the 8 idle cycles, the image of the last core
@@ -37,13 +38,15 @@ edge, with a ring reset asserted before it in effect, so every mux opens once, o
 `ring_rst_n` is bounded to 2 ns at the five ring reset synchronisers, and the first ring command
 after a ring reset comes on the fifth `ring_clk` edge. The statistics pass takes its first-word
 tag on the pass clock, beside the cumulative sums that it clears, which closed the top's setup.
-The lane starts at 62.4% utilisation, its tree stage splits leaf nets wider than 60 um, and its
-routed ECO sizes up clock leaves over 58 ps at the slow corner. Review item H8 (database hashes of
+The lane starts at 62.5% utilisation, its tree stage splits leaf nets wider than 60 um, and its
+routed ECO sizes up clock leaves over 58 ps at the slow corner and repairs hold to 20 ps with
+`scan_en` left free, so that the registers behind the pipeline clock gates are timed; in
+`build_1_3_0` it added 2,937 hold buffers. Review item H8 (database hashes of
 the top's global route stage) stays open.
 
-The RTL was frozen at commit 3d6d342. It has changed since only in 3576c2c, 17b8439 and 9d474c6,
-for the mends above, each with a failing test, and for the statistics pass's tag, whose commit
-names the failing path. A later RTL change needs a reason from a report, a review or a failing
+The RTL was frozen at commit 3d6d342. It has changed since only in 3576c2c, 17b8439, 9d474c6 and
+f689179, for the mends above, each with a failing test, and for the statistics pass's tag, whose
+commit names the failing path. A later RTL change needs a reason from a report, a review or a failing
 test, which its commit message names.
 
 ## Targets and results
@@ -58,27 +61,27 @@ parasitics.
 | throughput | one set per lane per cycle | 1000 sets per 1000 cycles in every lane, in `FULL` and in `REDUCED` | bench `test=workload`, `test=workload_reduced` (c2ae6f1) |
 | ratio latency | at most 300 cycles after `tg_frame_end` | 162 cycles, worst of all frames | bench, all runs (93b6df0) |
 | bin increment with forward | one cycle | one bin per cycle per bank, back-to-back same-bin and same-word hits all counted | bench `test=late_bins`, `test=workload` (93b6df0) |
-| function | every merged set, bin, ratio and threshold load as specified | 18 of 18 bench items; coverage 99.84% of lines and 99.60% of branches; mutants 26 of 30 (top) and 28 of 30 (lane), control logic 19 of 20 at both levels | `signoff` bench, coverage, mutants (`build_1_2_0`, 33e4354) |
-| switch check | no phase under 444.4 ps, no sample lost | shortest phase 444.444 ps, `rate_sel` 28.631 ns after the strobe, new clock 4.440 ns later, every set kept, core resets in every phase of both switches, stopped `pll_b`; every mux opens once after a `clk_sel` write or a ring reset at the end of a core reset; the ring reads back after a spread ring reset release | `scripts/sim/switch_sim.py` on the routed and ECO'd netlists of both levels (`build_1_2_0`) |
-| four-state | no control output unknown after reset | all known from 66 ns after the release, 0 unknown events | `scripts/sim/four_state.py` (`build_1_2_0`) |
-| scan shift | every chain shifts | lane 8 chains of 483 to 484 flops, top 40 chains of 372 to 484 | `scripts/sim/scan_shift.py` on both routed levels (`build_1_2_0`) |
-| lane setup, WNS SS / TT / FF | >= 0 | `FULL` +175.7 / +267.2 / +307.2 ps, `REDUCED` +363.5 / +364.5 / +368.0 ps, `SHIFT` +4,282.8 ps or more; TNS 0 | `build_1_2_0` (33e4354) |
-| lane hold, WNS SS / TT / FF | >= 0 | +17.3 / +9.0 / +2.9 ps in every mode; TNS 0 | `build_1_2_0` (33e4354) |
-| lane skew, insertion, port registers | 80 ps, 350 ps from the clock pin, 35 ps | 27.5 ps, 293.2 ps (SS), port registers within 12.7 ps of the mean; sign-off: clock slew 51.6 ps at TT (limit 60) | `clock_targets.py` on the ECO'd lane, sign-off (`build_1_2_0`) |
-| lane DRC, LVS, routing | clean | 0 DRC, LVS by metal trace (ASAP7 has no deck), 0 router violations, global route 0 overflow | `build_1_2_0` |
-| lane static IR drop | 1% | 0.426% on VDD, 0.453% on VSS | `build_1_2_0` |
-| lane outline and cells | about 2:1 at 62% starting utilisation, at most 5,050 um2 | 98.836 x 50.498 um (4,991.0 um2; core 96.66 x 48.33 um, aspect 2.0), 62.4% at the start, 72.5% routed; 21,832 placed cells, 19,855 at synthesis | `build_1_2_0`, `targets.py` |
-| lane SLVT share | at most 32% | 1.46% of cells | `targets.py` on the ECO'd lane (`build_1_2_0`) |
-| top setup, WNS SS / TT / FF | >= 0 | `FULL` +23.1 / +166.8 / +219.6 ps, `REDUCED` +275.2 / +376.0 / +372.4 ps, `SHIFT` +3,918.5 ps or more; TNS 0 | `build_1_2_0` (33e4354) |
-| top hold, WNS SS / TT / FF | >= 0 | +24.6 / +20.1 / +10.6 ps, worst of the three modes; TNS 0 | `build_1_2_0` (33e4354) |
-| flat timing, both levels | setup and hold met | setup +23.1 ps, hold +5.3 ps; between the levels and from the readout ports 15.0 ps of hold and 132.8 ps of setup at worst | `flat_timing.py` on both routed levels (`build_1_2_0`) |
-| top skew, skew to lane port registers, insertion | 80 ps, 100 ps, 600 ps | 59.9 ps, 69.0 ps, 553.3 ps in the top and 569.2 ps to the lane flops (worst mode and corner, `REDUCED` slow for insertion); sign-off: port registers within 32.6 ps (limit 44.4), clock slew 36.2 ps at TT (limit 60) | `clock_targets.py`, sign-off (`build_1_2_0`) |
-| top DRC, LVS, routing | clean | 0 DRC, LVS by metal trace, 0 router violations, global route 0 overflow | `build_1_2_0` |
-| top static IR drop | 2% | 1.556% on VDD, 1.660% on VSS, with the lanes' current, sources on the M9 straps under the bumps | `build_1_2_0` |
-| top outline and cells | at most 45,400 um2, channels at most 10 um | 427.518 x 105.03 um (44,902.2 um2); 21,523 placed cells besides the lanes and SRAMs, 17,430 at synthesis; SLVT 2.10% | `build_1_2_0`, `targets.py` |
-| power, TT, workload | none | `FULL` 100.7 mW for the block (8.17 mW a lane); `REDUCED` 7.61 mW a lane and 50.5 mW for the top's cells and SRAMs, about 81.0 mW for the block | `build_1_2_0`; `signoff/moorhen_lane_reduced.toml` and `signoff/moorhen_hdr_reduced.toml` on its databases (estimate, SRAM typical model) |
-| size | about 22,000 cells a lane, 98,000 in all | 21,832 placed cells a lane, 21,523 in the top besides the lanes and SRAMs, 108,851 in all, at `BLEND_BITS` 10 | `build_1_2_0` |
-| top channels | at most 10 um | at most 9.960 um | `targets.py` on the routed top (`build_1_2_0`) |
+| function | every merged set, bin, ratio and threshold load as specified | 18 of 18 bench items; coverage 99.84% of lines and 99.60% of branches; mutants 26 of 30 (top) and 27 of 30 with 1 equivalent (lane), control logic 17 of 20 at both levels; the survivors are listed in `runs/build_1_3_0.rst` | `signoff` bench, coverage, mutants (`build_1_3_0`, 3d635ce) |
+| switch check | no phase under 444.4 ps, no sample lost | shortest phase 444.444 ps, `rate_sel` 28.629 ns after the strobe, new clock 4.443 ns later, every set kept, core resets in every phase of both switches, stopped `pll_b`; every mux opens once after a `clk_sel` write or a ring reset at the end of a core reset; the ring reads back after a spread ring reset release | `scripts/sim/switch_sim.py` on the routed and ECO'd netlists of both levels (`build_1_3_0`) |
+| four-state | no control output unknown after reset | all known from 66 ns after the release, 0 unknown events | `scripts/sim/four_state.py` (`build_1_3_0`) |
+| scan shift | every chain shifts | lane 8 chains of 483 to 484 flops, top 40 chains of 372 to 484 | `scripts/sim/scan_shift.py` on both routed levels (`build_1_3_0`) |
+| lane setup, WNS SS / TT / FF | >= 0 | `FULL` +159.6 / +244.9 / +287.8 ps, `REDUCED` +331.6 / +344.9 / +353.9 ps, `SHIFT` +4,322.4 ps or more; TNS 0 | `build_1_3_0` (3d635ce) |
+| lane hold, WNS SS / TT / FF | >= 0 | +31.9 / +18.2 / +5.0 ps in every mode; TNS 0 | `build_1_3_0` (3d635ce) |
+| lane skew, insertion, port registers | 80 ps, 350 ps from the clock pin, 35 ps | 34.5 ps, 305.2 ps (SS), port registers within 11.8 ps of the mean; sign-off: clock slew 57.4 ps at TT (limit 60) | `clock_targets.py` on the ECO'd lane, sign-off (`build_1_3_0`) |
+| lane DRC, LVS, routing | clean | 0 DRC, LVS by metal trace (ASAP7 has no deck), 0 router violations, global route 0 overflow | `build_1_3_0` |
+| lane static IR drop | 1% | 0.325% on VDD, 0.365% on VSS | `build_1_3_0` |
+| lane outline and cells | about 2:1 at 62% starting utilisation, at most 5,050 um2 | 98.895 x 50.528 um (4,997.0 um2; core 96.714 x 48.33 um, aspect 2.0), 62.5% at the start, 77.5% routed; 24,743 placed cells (2,937 of them the ECO's hold buffers), 19,747 at synthesis | `build_1_3_0`, `targets.py` |
+| lane SLVT share | at most 32% | 1.23% of cells | `targets.py` on the ECO'd lane (`build_1_3_0`) |
+| top setup, WNS SS / TT / FF | >= 0 | `FULL` +22.3 / +150.4 / +197.3 ps, `REDUCED` +282.6 / +376.8 / +372.5 ps, `SHIFT` +3,897.2 ps or more; TNS 0 | `build_1_3_0` (3d635ce) |
+| top hold, WNS SS / TT / FF | >= 0 | +30.1 / +22.2 / +4.9 ps, worst of the three modes; TNS 0 | `build_1_3_0` (3d635ce) |
+| flat timing, both levels | setup and hold met | setup +22.3 ps, hold +6.0 ps; between the levels and from the readout ports 7.5 ps of hold and 151.5 ps of setup at worst | `flat_timing.py` on both routed levels (`build_1_3_0`) |
+| top skew, skew to lane port registers, insertion | 80 ps, 100 ps, 600 ps | 49.9 ps, 61.8 ps, 580.8 ps in the top and 586.5 ps to the lane flops (worst mode and corner, `REDUCED` slow for insertion); sign-off: port registers within 19.0 ps (limit 44.4), clock slew 37.3 ps at TT (limit 60) | `clock_targets.py`, sign-off (`build_1_3_0`) |
+| top DRC, LVS, routing | clean | 0 DRC, LVS by metal trace, 0 router violations, global route 0 overflow | `build_1_3_0` |
+| top static IR drop | 2% | 1.442% on VDD, 1.677% on VSS, with the lanes' current, sources on the M9 straps under the bumps | `build_1_3_0` |
+| top outline and cells | at most 45,400 um2, channels at most 10 um | 427.734 x 105.03 um (44,924.9 um2); 20,373 placed cells besides the lanes and SRAMs, 16,975 at synthesis; SLVT 2.23% | `build_1_3_0`, `targets.py` |
+| power, TT, workload | none | `FULL` 102.3 mW for the block (8.58 mW a lane); `REDUCED` 8.01 mW a lane and 50.4 mW for the top's cells and SRAMs, about 82.5 mW for the block | `build_1_3_0`; `signoff/moorhen_lane_reduced.toml` and `signoff/moorhen_hdr_reduced.toml` on its databases (estimate, SRAM typical model) |
+| size | about 22,000 cells a lane, 98,000 in all | 24,743 placed cells a lane, 20,373 in the top besides the lanes and SRAMs, 119,345 in all, at `BLEND_BITS` 10 | `build_1_3_0` |
+| top channels | at most 10 um | at most 9.960 um | `targets.py` on the routed top (`build_1_3_0`) |
 | routing layers | lane M1 to M6, top to M7 | lane signal wires up to M6, top up to M7 | `targets.py` |
 
 ## Test command
